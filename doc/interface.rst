@@ -1,0 +1,297 @@
+Madang-DFE interface
+====================
+
+This document gives what is seen at the ports and registers of ``madang_dfe``,
+with the outcome wherever two requests can meet on one address or resource.
+The arithmetic of the samples is in :doc:`specification`.
+
+Ports
+-----
+
+Budgets count from the mean clock arrival at the registers, except the converter
+inputs, which count from the forwarded clock at the pin. Minimum delays are 0
+where none is given. Inputs are driven by ``sky130_fd_sc_hd__buf_4``, clocks by
+``sky130_fd_sc_hd__clkbuf_8``, and outputs drive 20 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - port
+     - dir
+     - clock
+     - budget (ns)
+   * - west, upper half
+     - ``clk_adc0``, ``rst_adc0_n``, ``adc0_data[11:0]``, ``adc0_core``
+     - in
+     - ``clk_adc0``
+     - input 6.2 max, 1.0 min, at the pin
+   * - west, lower half
+     - ``clk_adc1``, ``rst_adc1_n``, ``adc1_data[11:0]``, ``adc1_core``
+     - in
+     - ``clk_adc1``
+     - input 6.2 max, 1.0 min, at the pin
+   * - north, at the trunk
+     - ``clk_core``, ``rst_core_n``
+     - in
+     -
+     -
+   * - north
+     - ``radar_rx_window``, ``radar_cal_pulse``
+     - in
+     - ``clk_core``
+     - input 5.0
+   * - north
+     - ``clk_reg``, ``rst_reg_n``, ``reg_req``, ``reg_write``, ``reg_addr[7:0]``, ``reg_wdata[31:0]``
+     - in
+     - ``clk_reg``
+     - input 20
+   * - north
+     - ``reg_ack``, ``reg_rdata[31:0]``
+     - out
+     - ``clk_reg``
+     - output 20
+   * - north, over the central channel
+     - ``anc_in_data[127:0]``, ``anc_in_valid``
+     - in
+     - ``clk_core``
+     - input 6.1
+   * - south, under the central channel
+     - ``anc_out_data[127:0]``, ``anc_out_valid``
+     - out
+     - ``clk_core``
+     - output 6.1
+   * - south
+     - ``scan_en``, ``test_mode``, ``scan_in[8:0]``
+     - in
+     - shift
+     - input 20 at 40 ns
+   * - south
+     - ``scan_out[8:0]``
+     - out
+     - shift
+     - output 20 at 40 ns
+   * - east, upper half
+     - ``out0_data[31:0]``, ``out0_valid``
+     - out
+     - ``clk_core``
+     - output 4.4
+   * - east, upper half
+     - ``out0_ready``
+     - in
+     - ``clk_core``
+     - input 4.4
+   * - east, lower half
+     - ``out1_data[31:0]``, ``out1_valid``, ``out1_ready``
+     - as channel 0
+     - ``clk_core``
+     - 4.4 each way
+
+In functional use ``scan_en`` and ``test_mode`` are held at 0 and ``scan_in``
+is ignored. ``scan_out`` is 0 until the chains are stitched in the layout.
+
+Converter input
+~~~~~~~~~~~~~~~
+
+``adcN_data`` and ``adcN_core`` are taken at every rising edge of ``clk_adcN``.
+The converter alternates its cores, core bit 0 then 1. The sample count of the
+read side starts at a sample of core 0 after each FIFO restart (see the
+specification). Samples are lost, not stored, while the FIFO restarts after
+either reset.
+
+Radar strobes
+~~~~~~~~~~~~~
+
+``radar_rx_window`` and ``radar_cal_pulse`` are registered on ``clk_core``. A
+group of four samples is admitted when either strobe was high at the group's
+first sample, so each run starts and ends on a group. Each group's HB2 output is
+one output sample. Both channels use the same strobes, but their converters are
+asynchronous to the core, so their first admitted samples can lie one output
+sample apart from run to run. ``FIRST_CYCLE`` gives each channel's start.
+
+Output streams
+~~~~~~~~~~~~~~
+
+``outN_data`` is ``{I[15:0], Q[15:0]}``. A sample is taken at a rising edge of
+``clk_core`` with ``outN_valid`` and ``outN_ready`` high. ``outN_valid`` never
+falls without a transfer, and ``outN_data`` is stable while ``outN_valid`` is
+high and ``outN_ready`` low. Samples come in order, each once. From a rise of
+``outN_valid`` to its next fall, ready may be low for 32 cycles in total. Beyond
+that the newest sample is dropped, ``OVERFLOW`` is set and ``DROP_COUNT``
+advances, and the samples that are sent stay in order.
+
+Ancillary bus
+~~~~~~~~~~~~~
+
+``anc_out_data`` and ``anc_out_valid`` equal ``anc_in_data`` and ``anc_in_valid``
+two ``clk_core`` cycles earlier. ``anc_out_valid`` is low during ``rst_core_n``
+and for two cycles after it.
+
+Register port
+~~~~~~~~~~~~~
+
+A four-phase handshake on ``clk_reg``. The host raises ``reg_req`` with
+``reg_write``, ``reg_addr`` and ``reg_wdata`` stable, and holds them until
+``reg_ack`` rises. ``reg_rdata`` is valid while ``reg_ack`` is high (0 for a write).
+The host then lowers ``reg_req``, and the block lowers ``reg_ack``. A register
+access takes about 12 ``clk_reg`` cycles, and an SRAM access a few ``clk_core``
+cycles more.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - outcome
+   * - ``rst_core_n`` while a request is outstanding
+     - ``reg_ack`` stays low until the core reset has ended, then rises with
+       ``reg_rdata`` 0. The access was performed once or not at all.
+   * - ``rst_core_n`` with no request
+     - a request raised during the core reset waits, then is performed once
+   * - ``rst_reg_n`` during an access
+     - ``reg_ack`` falls. The access completes once if the core had started it.
+       The next request waits until the core is idle and is performed with its
+       own address and data.
+   * - a request in the first cycle after any reset ends
+     - performed normally
+
+Registers
+---------
+
+Addresses are word addresses on ``reg_addr``. Unlisted addresses read 0 and
+ignore writes. RW fields read back what was written; W1C bits clear where a 1
+is written. Reset values apply at ``rst_core_n``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - fields (reset)
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x4D444645
+   * - 0x01
+     - ``CONFIG``
+     - RO
+     - [3:0] ``TAPS``, [7:4] words a bank set (4), [15:8] sets a channel (64, or 128 with ``TAPS = 4``)
+   * - 0x02
+     - ``CONTROL``
+     - RW
+     - [0] ``LMS_AUTO`` (0), [1] ``LMS_CH0`` (1), [2] ``LMS_CH1`` (1), [7:4] ``PASSES`` minus one (0), [11:8] ``MU_SHIFT`` (8)
+   * - 0x03
+     - ``COMMAND``
+     - WO
+     - [0] ``LMS_START``, [1] ``LMS_ABORT``; reads 0
+   * - 0x04
+     - ``STATUS``
+     - RO, W1C
+     - [0] ``LMS_BUSY`` (RO), [1] ``LMS_DONE``, [2] ``LMS_ABORTED``, [3] ``LMS_COLLISION``, [4] ``WRITE_DROPPED``
+   * - 0x08 .. 0x0B
+     - ``GAIN``
+     - RW
+     - [15:0] gain of channel 0 core 0, ch0 core 1, ch1 core 0, ch1 core 1 (0x8000)
+   * - 0x10 + 0x10 N
+     - ``SET_REQUEST``
+     - RW
+     - [6:0] requested set (0)
+   * - 0x11 + 0x10 N
+     - ``SET_ACTIVE``
+     - RO
+     - [6:0] active set (0)
+   * - 0x12 + 0x10 N
+     - ``LMS_SET``
+     - RW
+     - [6:0] LMS target set (1)
+   * - 0x13 + 0x10 N
+     - ``MARK_SET``
+     - WO
+     - [6:0] set to mark complete; reads 0
+   * - 0x14 .. 0x17 + 0x10 N
+     - ``MARKS``
+     - RO
+     - complete marks of sets 0-31, 32-63, 64-95, 96-127 (0)
+   * - 0x18 + 0x10 N
+     - ``CH_STATUS``
+     - RO, W1C
+     - [0] ``OVERFLOW``, [1] ``PHASE_LOST``, [2] ``CORE_MISMATCH``, [8] ``RUNNING`` (RO, admitting)
+   * - 0x19 + 0x10 N
+     - ``DROP_COUNT``
+     - RO, write clears
+     - [15:0] dropped output samples, stops at 65535
+   * - 0x1A + 0x10 N
+     - ``FIRST_CYCLE``
+     - RO
+     - ``CYCLE`` at the first sample of the latest run
+   * - 0x1B + 0x10 N
+     - ``CAPTURE_COUNT``
+     - RO
+     - [9:0] words in the capture buffer
+   * - 0x1C + 0x10 N, 0x1E + 0x10 N
+     - ``SUM``
+     - RO
+     - MAV sum of core 0, core 1
+   * - 0x1D + 0x10 N, 0x1F + 0x10 N
+     - ``COUNT``
+     - RO
+     - [15:0] samples of core 0, core 1
+   * - 0x30
+     - ``MEM_ADDR``
+     - RW
+     - [8:0] word, [11:9] memory (0)
+   * - 0x31
+     - ``MEM_DATA``
+     - RW
+     - SRAM word at ``MEM_ADDR``; the word field then advances by one
+   * - 0x32
+     - ``CYCLE``
+     - RO
+     - free-running ``clk_core`` cycle count
+
+``N`` is the channel, 0 or 1, so channel 1's registers start at 0x20.
+
+SRAM access
+~~~~~~~~~~~
+
+``MEM_ADDR[11:9]`` selects the memory: 0 and 1 are channel 0's banks 0 and 1,
+2 and 3 channel 1's, 4 and 5 the capture buffers of channels 0 and 1, and 6 the
+replica. 7 selects nothing: reads return 0 and writes are ignored. A bank takes
+bits 7:0 of the word field. The word field advances after every ``MEM_DATA``
+access and wraps at the memory's size; the memory field does not change.
+
+A bank word belongs to set ``{bank, word[7:2]}`` with ``TAPS = 4`` and to set
+``word[7:2]`` otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - two masters want one port 0 in the same cycle
+     - capture first, then the LMS, then the register port, which waits with
+       ``reg_ack`` low; each access is performed once, in that order
+   * - register read of a capture buffer during a pulse
+     - performed in a cycle free of capture writes; it returns the word as it
+       is in that cycle
+   * - register write to a word of the active set
+     - dropped, ``WRITE_DROPPED`` set, ``MEM_ADDR`` advances
+   * - register write to any other set
+     - performed; that set's mark is cleared one cycle before the write
+   * - ``SET_REQUEST`` names a set without a complete mark
+     - no switch; the request stands and is taken at the first run start after
+       the mark is set
+   * - ``MARK_SET`` and a write to the same set in one cycle
+     - the write wins, and the set is left unmarked
+   * - LMS write to the active set (firmware made the target active)
+     - dropped, ``LMS_COLLISION`` set, the set is not marked
+   * - rise of ``radar_cal_pulse`` during training
+     - training stops, ``LMS_ABORTED`` is set, nothing is marked; the new
+       capture starts at once
+   * - ``LMS_START`` while training
+     - ignored
+   * - converter reset of channel ``N``
+     - all of channel ``N``'s marks cleared, ``PHASE_LOST`` set
+
+Port 1 of each bank is read only by its equalizer. Port 1 of the capture buffers
+and the replica is unused, with its select held inactive.
