@@ -132,8 +132,8 @@ coefficients reject everything that folds into it by 67.8 dB (HB1, stop band 32
 to 40 MHz at 80 MS/s) and 62.9 dB (HB2, stop band 12 to 20 MHz at 40 MS/s),
 against the 60 dB that we need. They are the least-squares minimax designs of
 ``model/halfband_design.py``, whose test checks these figures. Because
-``z`` alternates real and imaginary samples, HB1's I path needs only its even
-taps and its Q path only the centre tap, and HB2 splits into an 18-tap
+``z`` alternates real and imaginary samples and each HB1 output falls on an odd
+sample, HB1's Q path needs only its even taps and its I path only the centre tap, and HB2 splits into an 18-tap
 symmetric branch and a delayed centre tap. The RTL may use either form, since
 the result is the exact sum.
 
@@ -160,7 +160,12 @@ coefficient set is applied to the delayed sample ``v[n - d(t)]``:
      - ``conj(v)`` (conjugate tap ``b1``)
 
 where ``c = max(0, D // 2 - 1)``, so the conjugate pair sits at the middle of the
-direct taps (delays 2 and 3 with ``TAPS = 8``). Coefficients are complex words
+direct taps (delays 2 and 3 with ``TAPS = 8``). The conjugate taps cancel the image that the
+cores' remaining gain and timing mismatch leaves mirrored about band centre, and
+the direct taps align gain, phase and fractional delay between the channels.
+The mismatch varies with frequency, which is why a filter rather than a single
+gain is trained (*Wideband error correction elevates time-interleaved ADCs*,
+section "Frequency-Dependent Mismatch Errors and Compensation"). Coefficients are complex words
 whose parts have the value ``C / 2**14``. With ``A[n]`` the exact sum of the
 ``TAPS`` complex products::
 
@@ -227,10 +232,10 @@ and counts 16 bits, and both stop at their maximum. Each HB2 output of a pulse
 group is written to that channel's capture buffer at the next address, up to 512
 words. ``CAPTURE_COUNT`` gives the number written.
 
-Firmware computes the gain correction from the sums, as in the reference paper
-on gain mismatch correction of time-interleaved converters (section II): the
-mean absolute value of each core's samples estimates its gain, and the ratio to
-core 0 sets that core's ``GAIN`` register.
+Firmware computes the gain correction from the sums as in *Correction of Gain
+Mismatch for Time Interleaved Analog to Digital Converter System*, section II.
+The mean absolute value of each core's samples estimates that core's gain, and
+the ratio to core 0 sets the core's ``GAIN`` register.
 
 Sign-error LMS
 ~~~~~~~~~~~~~~

@@ -1,0 +1,167 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had only the
+requirements and the plan. They worked concrete cases through it and reported the
+faults that they could show. A second reading of the plan later added the cases
+S1 to S6. The table keeps each failing case, its severity (high: a requirement
+fails or the design cannot be built as planned; medium: a likely miss or large
+rework), the fix, and the test or run that covers it. Bench runs are named by
+their ``+test`` argument (``tb/README.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The window strobe is registered on ``clk_core``, so the first admitted
+       sample has a random converter phase. With phase 1 or 3 the conjugate
+       taps act with the wrong sign and a trained image of -45.6 dBc rose to
+       -39.6 dBc.
+     - high
+     - A free-running sample count on the read side, checked against the core
+       bit; runs start at count 0, so the mixer and decimator phases are the
+       same in every run.
+     - bench ``strobe_phase``; model test ``test_strobe_phase``
+   * - R2
+     - A register read of a bank between windows gets no clock, because the
+       channel's gate enable is low.
+     - high
+     - The access request of the register port and the LMS enters the gate
+       enable one cycle before port 0 is driven and holds until the data is
+       taken.
+     - bench ``memories``
+   * - R3
+     - HB2 with 23 taps rejects aliases by only 45 dB.
+     - medium
+     - 35 taps; the quantized coefficients give 62.9 dB.
+     - model test ``test_alias_rejection``
+   * - R4
+     - With ready low for 45 cycles about ten samples arrive against four
+       places, and samples are lost without a trace.
+     - medium
+     - An 8-entry output FIFO, a stated ready limit, ``OVERFLOW`` and
+       ``DROP_COUNT``.
+     - bench ``backpressure``
+   * - R5
+     - Dividing the window time by the output count adds the fill time, and the
+       equalizer's latency is not its rate.
+     - medium
+     - ``cycles_per_sample`` from the first to the last output,
+       ``equalizer_cycles`` from back-to-back sample starts.
+     - bench ``workload``; mutants
+   * - R6
+     - A reset of one FIFO side alone sends stale or repeated samples, and the
+       converter port takes data while the core is in reset.
+     - high
+     - Both sides restart together by a handshake, and no pointer is cleared
+       asynchronously (see S3).
+     - bench ``reset_core``, ``reset_adc0``, ``reset_adc1``; RTL assertions on
+       the synchronised pointers
+   * - R7
+     - A registered ready duplicates a sample at the output.
+     - high
+     - ``outN_ready`` drives the output register's load enable directly.
+     - bench ``backpressure`` protocol checker; RTL assertions
+   * - R8
+     - Port-0 collisions: a register write to the word port 1 reads, a set
+       switch during a write-back, three masters with no order.
+     - medium
+     - Fixed priority (capture, LMS, register port); writes to the active set
+       are dropped and flagged; a switch needs a complete mark, which a write
+       clears one cycle ahead.
+     - bench ``collisions``; RTL assertion that port 0 never writes the word
+       port 1 reads
+   * - R9
+     - A reset of one side of the register port performs a request the host
+       never made, or one twice.
+     - medium
+     - Held fields without reset, ``reg_ack`` held low during core reset, the
+       core acts only on a request edge after its own reset (see S1).
+     - bench ``reset_reg``, ``reset_core``
+   * - R10
+     - The SRAM supply pins are met4 bars inside an obstruction ring and cannot
+       be reached from a grid on met1 to met4.
+     - high
+     - The SRAM supply pins are also block supply pins, fed by the chip's met5.
+     - flow ``floorplan`` (check_power_grid); sign-off ``grid``
+   * - R11
+     - With the edge strips blocked, ``dout0`` could not meet its 27.56 fF limit.
+     - high
+     - The 40 um strips keep their rows under a soft blockage.
+     - max capacitance on ``*/dout0*`` after global placement; sign-off
+       ``electrical``
+   * - R12
+     - The 1.2 to 1.8 ns gate window cannot hold at the fast corner, since every
+       buffer in the kit is at least twice as fast there.
+     - high
+     - None in the layout. The gates are placed at 1.65 ns at the slow corner,
+       and the fast-corner miss stays open with its figure.
+     - clock report at both corners
+   * - R13
+     - End macros touched the west and east core edges, blocking their pins.
+     - medium
+     - 40 um from every core edge.
+     - floorplan check script; global routing
+   * - R14
+     - The outline figures did not match what is measured.
+     - medium
+     - A 2:1 die; starting utilization by the plan's definition, measured by
+       our own script, with sign-off's figure beside it.
+     - floorplan check script
+   * - R15
+     - FIFO words and the held register fields were timed as synchronous
+       paths and failed by up to 19 ns.
+     - high
+     - Every crossing is bounded at 11.111 ns with a false hold path.
+     - ``signoff run --early``; sign-off ``crossings``
+   * - S1
+     - A core reset while a request is high leaves ``reg_ack`` low for ever;
+       a register reset while a write waits lets the next request run with the
+       wrong fields.
+     - high
+     - The front end acknowledges a request cut by a core reset itself, and
+       takes a new request only when the core is idle. Writes never wait for a
+       window to end.
+     - bench ``reset_core``, ``reset_reg``
+   * - S2
+     - Ready low for 32 cycles, high for one, low for 32 again drops samples
+       although each stall keeps to the limit.
+     - medium
+     - The limit is 32 cycles of ready low in total from a rise of valid to its
+       next fall, which nine places cover.
+     - bench ``backpressure`` (repeated stalls)
+   * - S3
+     - ``rst_adcN_n`` cleared ``clk_core`` flops asynchronously while the
+       channel ran.
+     - high
+     - The converter reset reaches the read side only through a synchroniser,
+       and both pointers clear synchronously in the restart handshake.
+     - bench ``reset_adc0``, ``reset_adc1``; crossing check
+   * - S4
+     - After a converter reset the count can restart two samples off the grid
+       on which the taps were trained.
+     - medium
+     - The count restarts on a core-0 sample, and every mark of the channel is
+       cleared with ``PHASE_LOST`` set, so firmware retrains.
+     - bench ``reset_adc0``, ``reset_adc1``
+   * - S5
+     - A calibration pulse during training overwrites the capture that the LMS
+       is using, and the two channels end up trained on different pulses.
+     - medium
+     - A pulse aborts training; both sets are marked only when both channels
+       were written from the same capture; the pass budget per pulse interval
+       is stated.
+     - bench ``calibration``
+   * - S6
+     - A window starts with a half-rewritten set, by register writes or by the
+       LMS.
+     - medium
+     - A write clears the set's mark one cycle ahead, a switch waits for the
+       mark, and writes to the active set are dropped and flagged.
+     - bench ``collisions``
