@@ -378,8 +378,10 @@ answers with an acknowledge level. The read side, once its converter reset has
 ended and the acknowledge is seen, clears its own pointer and drops the stop
 request. The write side then drops the acknowledge and writes from address 0,
 and the read side starts reading when it sees the acknowledge fall. Neither
-pointer is ever cleared asynchronously, so each synchronised Gray pointer moves
-by at most one bit at a time and the synchronised fill never exceeds eight. The
+pointer is ever cleared asynchronously. Outside a restart the write pointer's copy
+on ``clk_core`` therefore moves by at most one bit a cycle, the read pointer's copy
+on ``clk_adcN`` moves forward by at most two places a cycle (the read clock is the
+faster), and the fill seen on either side never exceeds eight. The
 write side needs ``clk_adcN`` running to clear its pointer, and waits otherwise.
 
 Clock-domain crossings
