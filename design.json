@@ -13,6 +13,7 @@
     "rtl/wl_equalizer.sv",
     "rtl/stream_out.sv",
     "rtl/dfe_channel.sv",
+    "rtl/lms_engine.sv",
     "rtl/cal_estimator.sv",
     "rtl/reg_frontend.sv",
     "rtl/register_port.sv",
@@ -22,30 +23,82 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 11.111, "target_ns": 11.111},
-    {"port": "clk_adc0", "period_ns": 12.5, "target_ns": 12.5},
-    {"port": "clk_adc1", "period_ns": 12.5, "target_ns": 12.5},
-    {"port": "clk_reg", "period_ns": 40.0, "target_ns": 40.0}
+    {
+      "port": "clk_core",
+      "period_ns": 11.111,
+      "target_ns": 11.111
+    },
+    {
+      "port": "clk_adc0",
+      "period_ns": 12.5,
+      "target_ns": 12.5
+    },
+    {
+      "port": "clk_adc1",
+      "period_ns": 12.5,
+      "target_ns": 12.5
+    },
+    {
+      "port": "clk_reg",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_adc0_n", "active": "low", "sync": false},
-    {"port": "rst_adc1_n", "active": "low", "sync": false},
-    {"port": "rst_reg_n", "active": "low", "sync": false}
+    {
+      "port": "rst_adc0_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_adc1_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_reg_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "madang_dfe_tb",
-    "files": ["tb/madang_dfe_tb.sv"],
+    "files": [
+      "tb/madang_dfe_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/dfe_model.py",
-  "macros": ["sky130_sram_1kbyte_1rw1r_32x256_8", "sky130_sram_2kbyte_1rw1r_32x512_8"],
+  "macros": [
+    "sky130_sram_1kbyte_1rw1r_32x256_8",
+    "sky130_sram_2kbyte_1rw1r_32x512_8"
+  ],
   "platform": "sky130hd",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/madang_dfe.sdc"]},
-  "goal": {"figure": "bench_cycles_per_sample", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/madang_dfe.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_sample",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

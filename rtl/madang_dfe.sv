@@ -274,6 +274,7 @@ module madang_dfe #(
         .lms_passes(lms_passes),
         .mu_shift(mu_shift),
         .lms_set(lms_set),
+        .set_active(set_active),
         .lms_start(lms_start),
         .lms_abort(lms_abort),
         .lms_command_taken(lms_command_taken),
