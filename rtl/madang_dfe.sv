@@ -1,6 +1,6 @@
 // Two-channel receive digital front end with calibration estimator.
 module madang_dfe #(
-    parameter int TAPS = 8
+    parameter int TAPS = 4
 ) (
     input  logic         clk_adc0,
     input  logic         rst_adc0_n,
