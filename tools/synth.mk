@@ -1,0 +1,35 @@
+THREADS ?= 4
+TAPS ?=
+
+SYNTH_TOP := madang_dfe
+SYNTH_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SYNTH_SDC := constraints/madang_dfe.sdc
+
+# A trial TAPS count builds beside the netlist that sign-off reads, never over it.
+ifeq ($(TAPS),)
+SYNTH_DIR := $(abspath build/madang_dfe/synth)
+else
+SYNTH_DIR := $(abspath build/madang_dfe/synth_taps$(TAPS))
+endif
+
+SRAM_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAM_VIEWS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
+SYNTH_LIBS := $(SRAM_VIEWS:%=$(SYNTH_DIR)/lib/%.lib)
+
+.PHONY: synth
+synth: $(SYNTH_DIR)/$(SYNTH_TOP).v
+
+# SRAM VIEWS
+# The kit's views limit address and mask slew to 0.04 ns, which stops buffering, so synthesis reads copies without it.
+$(SYNTH_DIR)/lib/%.lib: $(SRAM_KIT)/lib/%_TT_1p8V_25C.lib
+	mkdir -p $(@D)
+	sed '/max_transition *: *0\.04 *;/d' $< > $@
+
+# NETLIST
+$(SYNTH_DIR)/$(SYNTH_TOP).v: design.json $(SYNTH_RTL) $(SYNTH_SDC) tools/synth.tcl $(SYNTH_LIBS)
+	rm -rf $(SYNTH_DIR)/stages
+	SYNTH_DIR=$(SYNTH_DIR) SYNTH_THREADS=$(THREADS) SYNTH_TAPS=$(TAPS) \
+	    gatesyn tools/synth.tcl $(SYNTH_RTL) > $(SYNTH_DIR)/synth.log 2>&1 \
+	    || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -h 'FLOW-040' $(SYNTH_DIR)/synth.log
+	cat $(SYNTH_DIR)/summary.txt
