@@ -68,20 +68,19 @@ set_output_delay {*}$register -min 0.0 $register_outputs
 
 # CONVERTER FIFO CROSSINGS
 # Every crossing is bounded at 11.111 ns, the shortest period, with clock latencies left out and no hold check.
-# The Gray pointers, the stop request and acknowledge and the converter reset state each enter a sync_2ff.
+# The Gray pointers, the stop request and the acknowledge each enter a sync_2ff. In shift the converter
+# reset state comes straight from its pin, which keeps its 20 ns port budget, so it has no bound here.
 set_max_delay 11.111 -ignore_clock_latency -to [get_pins {
     u_ch*.u_receiver.u_write_pointer_sync.meta*/D
     u_ch*.u_receiver.u_read_pointer_sync.meta*/D
     u_ch*.u_receiver.u_stop_sync.meta*/D
     u_ch*.u_receiver.u_ack_sync.meta*/D
-    u_ch*.u_receiver.u_adc_reset_sync.meta*/D
 }]
 set_false_path -hold -to [get_pins {
     u_ch*.u_receiver.u_write_pointer_sync.meta*/D
     u_ch*.u_receiver.u_read_pointer_sync.meta*/D
     u_ch*.u_receiver.u_stop_sync.meta*/D
     u_ch*.u_receiver.u_ack_sync.meta*/D
-    u_ch*.u_receiver.u_adc_reset_sync.meta*/D
 }]
 
 # FIFO words reach the read register through the read mux, whose select follows the synchronised write pointer.
@@ -101,9 +100,8 @@ set_false_path -hold -to [get_pins {
     u_regs.u_frontend.u_busy_sync.meta*/D
 }]
 
-# The core reset clears the front end's hold pair at once and is released on clk_reg.
-set_max_delay 11.111 -ignore_clock_latency -to [get_pins u_regs.u_frontend.u_core_reset_hold.*/RESET_B]
-set_false_path -hold -to [get_pins u_regs.u_frontend.u_core_reset_hold.*/RESET_B]
+# In shift the front end's hold pair is cleared straight from the rst_core_n pin, which the tester holds
+# still while it shifts. That path keeps its 20 ns port budget against clk_reg and needs no crossing bound.
 
 # The held address, write data and write flag are stable from before the request edge that loads them.
 set_max_delay 11.111 -ignore_clock_latency -from [get_cells u_regs.u_frontend.held_*] -to [get_clocks clk_core]

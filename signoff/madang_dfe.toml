@@ -1,4 +1,4 @@
-include = "signoff/madang_dfe.limits.toml"
+include = ["signoff/madang_dfe.limits.toml", "signoff/madang_dfe.power.toml"]
 design = "design.json"
 
 [files]
