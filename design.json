@@ -69,15 +69,28 @@
   "bench": {
     "top": "madang_dfe_tb",
     "files": [
+      "tb/dfe_reference_pkg.sv",
       "tb/madang_dfe_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [
       "tests/cases"
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=backpressure",
+      "+test=strobe_phase",
+      "+test=calibration",
+      "+test=memories",
+      "+test=collisions",
+      "+test=writeback",
+      "+test=reset_core",
+      "+test=reset_adc0",
+      "+test=reset_adc1",
+      "+test=reset_reg"
     ]
   },
   "spec": "doc/specification.rst",

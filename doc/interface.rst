@@ -144,7 +144,10 @@ cycles more.
      - outcome
    * - ``rst_core_n`` while a request is outstanding
      - ``reg_ack`` stays low until the core reset has ended, then rises with
-       ``reg_rdata`` 0. The access was performed once or not at all.
+       ``reg_rdata`` 0. The access was performed once or not at all. A write
+       that the core had not yet taken may be performed once after the reset,
+       on the registers as the reset left them (a ``MEM_DATA`` write then goes
+       to ``MEM_ADDR`` 0).
    * - ``rst_core_n`` with no request
      - a request raised during the core reset waits, then is performed once
    * - ``rst_reg_n`` during an access
