@@ -33,7 +33,7 @@ eqcheck: $(EQ_NETLIST) $(SYNTH_LIBS)
 
 # A layout netlist keeps its scan outputs, so they become plain wires in the copy.
 	if [ "$(EQ_SCAN)" = 1 ]; then \
-	    perl -0pe 's/(module\s+$(SYNTH_TOP)\s*\([^;]*?)\\?\bscan_out\b\s*,\s*/$$1/s; s/\boutput(\s*\[\d+:\d+\]\s*scan_out\s*;)/wire$$1/' \
+	    perl -0pe 's/(module\s+$(SYNTH_TOP)\s*\([^;]*?),\s*\\?\bscan_out\b(\s*\))/$$1$$2/s or s/(module\s+$(SYNTH_TOP)\s*\([^;]*?)\\?\bscan_out\b\s*,\s*/$$1/s; s/\boutput(\s*\[\d+:\d+\]\s*scan_out\s*;)/wire$$1/' \
 	        $(EQ_NETLIST) > $(EQ_DIR)/in/net.v; \
 	else \
 	    cp $(EQ_NETLIST) $(EQ_DIR)/in/net.v; \
