@@ -32,7 +32,7 @@ SRAM_LIBS := $(foreach corner,slow fast,$(foreach sram,$(SRAMS),$(FLOW_WORK)/lib
 -include $(ROOT)/tools/eqcheck.mk
 include $(ROOT)/tools/pnr.mk
 
-.PHONY: all synth floorplan place cts route final early check check-scripts ci clean-flow FORCE
+.PHONY: all synth floorplan place cts route final early check check-scripts ci model-test clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -143,10 +143,18 @@ check-scripts:
 	$(PYTHON) $(ROOT)/scripts/run_cases.py $(ROOT)/tests/cases
 
 # CONTINUOUS INTEGRATION
-ci: check-scripts
-	cd $(ROOT) && signoff run signoff/$(DESIGN).toml --only lock,design,bench
-	$(MAKE) --no-print-directory -f $(ROOT)/Makefile check place early
+# Function first, then the flow through placement, the early constraint run on
+# the placed DEF and the proof that the placed netlist equals the RTL.
+ci: model-test check-scripts
+	cd $(ROOT) && signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants \
+		--out $(ROOT)/build/signoff/ci-function
+	$(MAKE) --no-print-directory -f $(ROOT)/Makefile check place
+	cd $(ROOT) && signoff run signoff/$(DESIGN).toml --early $(RESULTS)/3_place.def \
+		--out $(ROOT)/build/signoff/ci-early
 	$(MAKE) --no-print-directory -f $(ROOT)/Makefile eqcheck EQ_NETLIST=$(RESULTS)/3_place.v EQ_SCAN=1
+
+model-test:
+	cd $(ROOT) && $(PYTHON) model/test_model.py
 
 clean-flow:
 	rm -rf $(FLOW_WORK)
