@@ -253,8 +253,8 @@ module madang_dfe_tb;
 
   // RESET TRACKING
   bit monitors_on = 0;
-  longint core_low_edges = 0;
   longint core_high_edges = 100;
+  longint core_fall_ps = -1;
   longint core_release_ps = 0;
   longint adc_release_ps [2] = '{0, 0};
   int reg_edges_in_core_reset = 0;
@@ -276,24 +276,23 @@ module madang_dfe_tb;
 
   function automatic void check_core_edge();
     bit in_reset;
+    bit reset_acted;
     bit valid_expected;
 
-    // An output may still show its old state at the first edge after the reset pin falls, because some
-    // netlist forms apply the synchronised reset only at that edge.
+    // The core reset asserts at once, so the valid outputs must already be low at the first edge after the
+    // pin falls. An edge in the same instant as the fall is not judged.
     in_reset = rst_core_n !== 1'b1;
-    if (in_reset) begin
-      core_low_edges++;
+    reset_acted = in_reset && now_ps() > core_fall_ps;
+    if (in_reset)
       core_high_edges = 0;
-    end else begin
-      core_low_edges = 0;
+    else
       core_high_edges++;
-    end
 
     if (monitors_on) begin
       // outputs
       for (int channel = 0; channel < 2; channel++) begin
         if (in_reset) begin
-          if (core_low_edges > 1 && out_valid[channel] !== 1'b0)
+          if (reset_acted && out_valid[channel] !== 1'b0)
             fail($sformatf("out%0d_valid is %b during the core reset", channel, out_valid[channel]));
         end else if ($isunknown(out_valid[channel])) begin
           fail($sformatf("out%0d_valid is unknown", channel));
@@ -319,7 +318,7 @@ module madang_dfe_tb;
       if (anc_out_data !== anc_data_delay[1])
         fail($sformatf("anc_out_data %032h, expected %032h", anc_out_data, anc_data_delay[1]));
       valid_expected = anc_valid_delay[1];
-      if ((in_reset && core_low_edges > 1) || (!in_reset && core_high_edges <= 2)) begin
+      if (reset_acted || (!in_reset && core_high_edges <= 2)) begin
         if (anc_out_valid !== 1'b0)
           fail($sformatf("anc_out_valid is %b within two cycles of the core reset", anc_out_valid));
       end else if (core_high_edges <= 5) begin
@@ -341,6 +340,9 @@ module madang_dfe_tb;
     anc_data_delay[0] = anc_in_data;
     anc_valid_delay[0] = anc_in_valid;
   endfunction
+
+  always @(negedge rst_core_n)
+    core_fall_ps = now_ps();
 
   always @(posedge clk_core) begin
     check_core_edge();
@@ -454,6 +456,22 @@ module madang_dfe_tb;
   localparam int PIN_ADC0 = 1;
   localparam int PIN_ADC1 = 2;
   localparam int PIN_REG = 3;
+
+  // Module processes drive the reset pins. Written straight from a class method, a pin reached an asynchronous
+  // reset behind logic only at the next clock edge in the Verilator build of the mutant check.
+  logic reset_level [4] = '{1'b0, 1'b0, 1'b0, 1'b0};
+
+  always @(reset_level[PIN_CORE])
+    rst_core_n <= reset_level[PIN_CORE];
+
+  always @(reset_level[PIN_ADC0])
+    rst_adc_n[0] <= reset_level[PIN_ADC0];
+
+  always @(reset_level[PIN_ADC1])
+    rst_adc_n[1] <= reset_level[PIN_ADC1];
+
+  always @(reset_level[PIN_REG])
+    rst_reg_n <= reset_level[PIN_REG];
 
   // REFERENCE SETS
   bit [255:0] base_set;
@@ -628,12 +646,7 @@ module madang_dfe_tb;
     endtask
 
     task drive_reset(int pin, logic level);
-      case (pin)
-        PIN_CORE: rst_core_n = level;
-        PIN_ADC0: rst_adc_n[0] = level;
-        PIN_ADC1: rst_adc_n[1] = level;
-        default: rst_reg_n = level;
-      endcase
+      reset_level[pin] = level;
     endtask
 
     // holds a reset for at least low_ns and releases it up to 40 ns later
@@ -644,11 +657,11 @@ module madang_dfe_tb;
     endtask
 
     task core_reset_pulse(real low_ns);
-      rst_core_n = 1'b0;
+      drive_reset(PIN_CORE, 1'b0);
       for (int channel = 0; channel < 2; channel++)
         checkers[channel].close_run();
       #(low_ns + real'(random_range(0, 40000)) / 1000.0);
-      rst_core_n = 1'b1;
+      drive_reset(PIN_CORE, 1'b1);
       core_release_ps = now_ps();
       for (int channel = 0; channel < 2; channel++)
         checkers[channel].restart(core_release_ps);

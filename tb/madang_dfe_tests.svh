@@ -1231,7 +1231,7 @@
         // the reset cuts an access at a random point, and the host drops its request with it
         reg_start(first_is_write, REG_MEM_DATA, first);
         #(real'(random_range(0, 700)) + 0.5);
-        rst_reg_n = 1'b0;
+        drive_reset(PIN_REG, 1'b0);
         reg_req = 1'b0;
         #(real'(random_range(60, 300)));
 
@@ -1240,7 +1240,7 @@
           reg_start(1, REG_MEM_DATA, second);
         @(posedge clk_reg);
         #(real'(random_range(0, 39)));
-        rst_reg_n = 1'b1;
+        drive_reset(PIN_REG, 1'b1);
         if (trial % 4 < 2)
           reg_start(1, REG_MEM_DATA, second);
         reg_finish(rdata, acknowledged);
