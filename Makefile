@@ -8,6 +8,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 PYTHON ?= python3
 OPENROAD ?= openroad
+KLAYOUT ?= klayout
 
 NETLIST ?= $(BUILD)/synth/$(DESIGN).v
 SDC ?= $(ROOT)/constraints/$(DESIGN).sdc
@@ -20,22 +21,34 @@ RESULTS := $(FLOW_WORK)/results
 LOGS := $(FLOW_WORK)/logs
 REPORTS := $(FLOW_WORK)/reports
 STAMPS := $(FLOW_WORK)/stamps
+HANDOFF := $(BUILD)/handoff
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
 SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAMS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
-LEFS := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
-	$(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
+SRAM_LEFS := $(foreach sram,$(SRAMS),$(FLOW_WORK)/lef/$(sram).lef)
+LEFS := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(SRAM_LEFS)
 SRAM_LIBS := $(foreach corner,slow fast,$(foreach sram,$(SRAMS),$(FLOW_WORK)/lib/$(sram)_$(corner).lib))
+CELL_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+RCX_DIR := $(PDK_ROOT)/sky130A/libs.tech/openlane
+CORNER_slow := ss_100C_1v60
+CORNER_fast := ff_n40C_1v95
+RC_slow := max
+RC_fast := min
 
 -include $(ROOT)/tools/synth.mk
 -include $(ROOT)/tools/eqcheck.mk
+-include $(ROOT)/tools/sim.mk
+-include $(ROOT)/tools/ir.mk
+-include $(ROOT)/tools/present.mk
 include $(ROOT)/tools/pnr.mk
+.DEFAULT_GOAL := all
 
-.PHONY: all synth floorplan place cts route final early check check-scripts ci model-test clean-flow FORCE
+.PHONY: all synth floorplan place cts grt route final gds image clock-report handoff signoff \
+	early check check-scripts ci model-test clean-flow FORCE
 .DELETE_ON_ERROR:
 
-all: place
+all: gds
 
 synth: $(NETLIST)
 
@@ -43,26 +56,39 @@ floorplan: $(RESULTS)/2_floorplan.odb $(POWER_SOURCES)
 
 place: $(POWER_SOURCES) $(RESULTS)/3_place.odb
 
-cts: $(RESULTS)/4_cts.odb
+cts: $(RESULTS)/4_cts.odb $(REPORTS)/4_timing.rpt
+
+grt: $(RESULTS)/5_1_grt.odb $(REPORTS)/5_1_timing.rpt
 
 route: $(RESULTS)/5_route.odb
 
-final: $(RESULTS)/6_final.odb
+final: $(RESULTS)/final.def $(REPORTS)/6_timing.rpt
+
+gds: $(RESULTS)/final.gds
+
+image: $(REPORTS)/final.png
 
 # STAGE INPUTS
 # A stage reruns when the digest of its inputs changes, never on dates alone.
-FLOORPLAN_INPUTS := $(NETLIST) $(SDC) $(ROOT)/flow/config.mk $(ROOT)/flow/outline.py \
+FLOORPLAN_INPUTS := $(NETLIST) $(SDC) $(SRAM_LEFS) $(ROOT)/flow/config.mk $(ROOT)/flow/outline.py \
 	$(ROOT)/flow/scan_replace.tcl $(ROOT)/flow/macros.tcl $(ROOT)/flow/pins.tcl \
 	$(ROOT)/flow/madang_dfe.pins $(ROOT)/flow/pdn.tcl $(ROOT)/flow/sram_supply.tcl \
 	$(ROOT)/flow/floorplan_checks.tcl $(ROOT)/flow/supply_pins.tcl $(ROOT)/flow/layout.py \
 	$(ROOT)/scripts/check_utilization.py $(ROOT)/tools/pnr.mk
 PLACE_INPUTS := $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc $(SDC_func) $(SDC_shift) \
-	$(ROOT)/flow/config.mk $(ROOT)/flow/scan_stitch.tcl $(ROOT)/flow/padding.tcl \
-	$(ROOT)/flow/place_checks.tcl $(ROOT)/flow/supply_pins.tcl $(ROOT)/flow/place_report.tcl \
+	$(ROOT)/flow/config.mk $(ROOT)/flow/place_targets.tcl $(ROOT)/flow/scan_stitch.tcl $(ROOT)/flow/padding.tcl \
+	$(ROOT)/flow/place_checks.tcl $(ROOT)/flow/supply_pins.tcl $(ROOT)/flow/timing_report.tcl \
 	$(ROOT)/flow/layout_image.tcl $(ROOT)/flow/layout.py $(ROOT)/scripts/check_floorplan.py \
 	$(ROOT)/doc/interface.rst $(ROOT)/tools/pnr.mk
-CTS_INPUTS := $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(ROOT)/flow/config.mk $(ROOT)/flow/padding.tcl
-ROUTE_INPUTS := $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(ROOT)/flow/config.mk $(ROOT)/flow/routing_setup.tcl
+CTS_INPUTS := $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(SDC_func) $(ROOT)/flow/config.mk \
+	$(wildcard $(ROOT)/flow/clock_*.tcl) $(ROOT)/flow/cts_repair.tcl $(ROOT)/flow/padding.tcl \
+	$(ROOT)/flow/shift_hold.tcl $(SDC_shift)
+GRT_INPUTS := $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(ROOT)/flow/config.mk \
+	$(ROOT)/flow/routing_setup.tcl $(ROOT)/flow/padding.tcl $(ROOT)/flow/antennas.tcl \
+	$(ROOT)/flow/shift_hold.tcl $(SDC_shift)
+ROUTE_INPUTS := $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc $(SDC_func) $(ROOT)/flow/config.mk \
+	$(ROOT)/flow/route_repair.tcl $(ROOT)/flow/clock_eco.tcl $(ROOT)/flow/clock_procs.tcl \
+	$(ROOT)/scripts/clock_report.py
 FINAL_INPUTS := $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(ROOT)/flow/config.mk
 
 $(STAMPS)/%.sha256: FORCE
@@ -70,10 +96,11 @@ $(STAMPS)/%.sha256: FORCE
 	@sha256sum $(sort $($(shell echo $* | tr a-z A-Z)_INPUTS)) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(STAMPS)/floorplan.sha256: $(NETLIST)
+$(STAMPS)/floorplan.sha256: $(NETLIST) $(SRAM_LEFS)
 $(STAMPS)/place.sha256: $(RESULTS)/2_floorplan.odb
 $(STAMPS)/cts.sha256: $(RESULTS)/3_place.odb
-$(STAMPS)/route.sha256: $(RESULTS)/4_cts.odb
+$(STAMPS)/grt.sha256: $(RESULTS)/4_cts.odb
+$(STAMPS)/route.sha256: $(RESULTS)/5_1_grt.odb
 $(STAMPS)/final.sha256: $(RESULTS)/5_route.odb
 
 # RUN-TIME VIEWS
@@ -84,6 +111,19 @@ $(FLOW_WORK)/lib/%_slow.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib
 $(FLOW_WORK)/lib/%_fast.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib
 	@mkdir -p $(@D)
 	sed -e '/max_transition *: *0\.04 *;/d' -e 's/^\(library *(\)\([^)]*\))/\1\2_fast)/' $< > $@
+
+# One diode's worth of gate area on every SRAM input, which the kit leaves out.
+$(FLOW_WORK)/lef/%.lef: $(SRAM_DIR)/lef/%.lef
+	@mkdir -p $(@D)
+	sed -e 's/^\( *\)DIRECTION INPUT ;/&\n\1ANTENNAGATEAREA 0.06 ;/' $< > $@
+
+# The stock technology file streams the router's fill to no layer of the kit.
+# The copy maps it to each metal's fill datatype.
+$(FLOW_WORK)/tech/sky130hd.lyt: $(PLATFORM_DIR)/sky130hd.lyt
+	@mkdir -p $(@D)
+	sed -e "s|<layer-map>layer_map('areaid|<layer-map>layer_map('met1.FILL : 68/28';'met2.FILL : 69/28';'met3.FILL : 70/28';'met4.FILL : 71/28';'met5.FILL : 72/28';'areaid|" \
+		$< > $@
+	grep -q "met5.FILL : 72/28" $@
 
 # FLOORPLAN
 $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sha256 $(SRAM_LIBS)
@@ -100,42 +140,183 @@ $(POWER_SOURCES): $(RESULTS)/2_floorplan.odb FORCE
 	@$(PYTHON) $(ROOT)/flow/power_sources.py --def $(RESULTS)/2_floorplan.def --output $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "wrote $@"; fi
 
+# CLOCK REPORT
+# At one corner per session, on extracted wires, with the functional
+# constraints: $(call clock_report,DEF,slow or fast)
+clock_report = $(PYTHON) $(ROOT)/scripts/clock_report.py --def $(1) $(addprefix --lef ,$(LEFS)) \
+	--liberty $(CELL_LIB_DIR)/sky130_fd_sc_hd__$(CORNER_$(2)).lib \
+	$(addprefix --liberty ,$(filter %_$(2).lib,$(SRAM_LIBS))) --sdc $(SDC_func) \
+	--corner $(CORNER_$(2)) $(if $(filter fast,$(2)),--fast) \
+	--rc-rules $(RCX_DIR)/rules.openrcx.sky130A.$(RC_$(2)).calibre
+
+# TIMING REPORTS
+# Timing is reported with one corner loaded at a time, as sign-off judges it,
+# in both modes, from the committed constraints. Every report runs before a
+# failure is returned, so that one run shows all that is wrong.
+timing_reports = rm -f $(REPORTS)/$(2)_*.rpt; status=0; \
+	$(foreach mode,$(MODES),$(foreach corner,slow fast,$(PNR_FLOW) run \
+		RUN_SCRIPT=$(ROOT)/flow/timing_report.tcl RUN_LOG_NAME_STEM=$(2)_$(mode)_$(corner) \
+		TIMING_STAGE=$(1) TIMING_REPORT=$(2) TIMING_PARASITICS=$(3) \
+		TIMING_MODE=$(mode) MODE_SDC=$(SDC_$(mode)) CORNERS=$(corner) > /dev/null || status=1; )) \
+	cat $(REPORTS)/$(2)_*_*.rpt > $(REPORTS)/$(2).rpt; cat $(REPORTS)/$(2).rpt; exit $$status
+
 # PLACEMENT
-# Timing is reported with one corner loaded at a time, as sign-off judges it.
-# Every report and check runs before the stage fails, so that one run shows
-# all that is wrong.
 $(RESULTS)/3_place.odb: $(STAMPS)/place.sha256
 	$(PNR_FLOW) do-place
-	rm -f $(REPORTS)/3_timing_*.rpt
 	status=0; \
-	$(foreach mode,$(MODES),$(foreach corner,slow fast,$(PNR_FLOW) run \
-		RUN_SCRIPT=$(ROOT)/flow/place_report.tcl RUN_LOG_NAME_STEM=3_6_timing_$(mode)_$(corner) \
-		TIMING_MODE=$(mode) MODE_SDC=$(SDC_$(mode)) CORNERS=$(corner) > /dev/null || status=1; )) \
-	cat $(REPORTS)/3_timing_*.rpt; \
+	( $(call timing_reports,3_place,3_timing,placement) ) || status=1; \
 	QT_QPA_PLATFORM=offscreen LAYOUT_LEFS="$(LEFS)" LAYOUT_DEF=$(RESULTS)/3_place.def \
-		LAYOUT_IMAGE=$(REPORTS)/3_place.png $(OPENROAD) -exit -no_init -no_splash \
+		LAYOUT_IMAGE=$(REPORTS)/3_place.png LAYOUT_WIDTH=1600 $(OPENROAD) -exit -no_init -no_splash \
 		$(ROOT)/flow/layout_image.tcl > $(LOGS)/3_7_layout_image.log 2>&1 || status=1; \
 	$(PYTHON) $(ROOT)/scripts/check_floorplan.py --def $(RESULTS)/3_place.def \
 		$(addprefix --lef ,$(LEFS)) --config $(ROOT)/flow/config.mk \
 		--pins $(ROOT)/doc/interface.rst | tee $(REPORTS)/3_floorplan_check.rpt || status=1; \
 	exit $$status
 
-# LATER STAGES
+# SHIFT HOLD
+# The flow repairs the functional mode. A session of its own then repairs
+# hold in shift, after the tree and after global routing.
+shift_hold = $(PNR_FLOW) run RUN_SCRIPT=$(ROOT)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=$(3)_shift_hold \
+	SHIFT_HOLD_INPUT=$(1) SHIFT_HOLD_OUTPUT=$(2) SHIFT_HOLD_PARASITICS=$(4) SHIFT_SDC=$(SDC_shift)
+
+# CLOCK TREE
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts.sha256
-	$(PNR_FLOW) do-cts
+	$(PNR_FLOW) do-4_1_cts
+	$(call shift_hold,4_1_cts,4_cts,4_2,placement)
 
+$(REPORTS)/4_timing.rpt: $(RESULTS)/4_cts.odb $(ROOT)/flow/timing_report.tcl
+	$(call timing_reports,4_cts,4_timing,placement)
+
+# ROUTING
+# Global routing is judged before detailed routing starts: the route stage
+# refuses a global route with gcell edges short of tracks. Edges over the
+# adjusted capacity that still have free tracks are allowed.
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.sha256
+	$(PNR_FLOW) do-5_1_grt
+	$(call shift_hold,5_1_grt,5_1_grt,5_1_2,global_routing)
+
+$(REPORTS)/5_1_timing.rpt: $(RESULTS)/5_1_grt.odb $(ROOT)/flow/timing_report.tcl
+	$(call timing_reports,5_1_grt,5_1_timing,global_routing)
+
+# The clock trees are balanced once more on the routed design, by the timer
+# that sign-off uses: the clock report gives the delay that each branch and
+# SRAM clock pin lacks, and a session of the router adds and routes it.
 $(RESULTS)/5_route.odb: $(STAMPS)/route.sha256
-	$(PNR_FLOW) do-route
+	@short=$$(grep -ho '[0-9]* edges short of tracks' $(LOGS)/5_1_grt.log | tail -n 1 | cut -d ' ' -f 1); \
+	if [ "$${short:-0}" != 0 ]; then echo "global route leaves $$short gcell edges short of tracks"; exit 1; fi
+	$(PNR_FLOW) do-5_2_route
+	$(call clock_report,$(RESULTS)/5_2_route.def,slow) --pad-plan $(RESULTS)/5_2_clock_pads.txt \
+		| tee $(LOGS)/5_2_clock_pads.log
+	$(PNR_FLOW) run RUN_SCRIPT=$(ROOT)/flow/clock_eco.tcl RUN_LOG_NAME_STEM=5_2_clock_eco \
+		CLOCK_PAD_PLAN=$(RESULTS)/5_2_clock_pads.txt > /dev/null
+	$(PNR_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc
 
+# FINISHING
+# The final report writes the database, the DEF and the netlist before it
+# extracts parasitics, which drop the router's patches.
 $(RESULTS)/6_final.odb: $(STAMPS)/final.sha256
 	$(PNR_FLOW) do-final
+
+$(RESULTS)/final.def: $(RESULTS)/6_final.odb
+	cp $(RESULTS)/6_final.def $@
+
+$(REPORTS)/6_timing.rpt: $(RESULTS)/6_final.odb $(ROOT)/flow/timing_report.tcl
+	$(call timing_reports,6_final,6_timing,extraction)
+
+$(RESULTS)/final.gds: $(RESULTS)/final.def $(FLOW_WORK)/tech/sky130hd.lyt $(ROOT)/flow/gds_pins.py
+	$(PNR_FLOW) do-gds KLAYOUT_TECH_FILE=$(FLOW_WORK)/tech/sky130hd.lyt
+	$(KLAYOUT) -zz -rd input_gds=$(RESULTS)/6_final.gds -rd output_gds=$@ -r $(ROOT)/flow/gds_pins.py
+
+$(REPORTS)/final.png: $(RESULTS)/final.def $(ROOT)/flow/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_LEFS="$(LEFS)" LAYOUT_DEF=$(RESULTS)/final.def \
+		LAYOUT_IMAGE=$@ LAYOUT_WIDTH=1000 $(OPENROAD) -exit -no_init -no_splash \
+		$(ROOT)/flow/layout_image.tcl > $(LOGS)/6_layout_image.log 2>&1
+
+# CLOCK REPORT
+# A miss exits 1 and a report that could not be measured exits 2. The fast
+# corner misses the gate window by design, so both reports are kept whatever
+# they find, and clock-report then fails on any miss.
+clock-report: $(REPORTS)/clock_report_slow.txt $(REPORTS)/clock_report_fast.txt
+	@! grep -h '^FAIL' $^
+
+$(REPORTS)/clock_report_%.txt: $(RESULTS)/final.def $(ROOT)/scripts/clock_report.py $(SDC_func)
+	$(call clock_report,$<,$*) > $@.new; status=$$?; cat $@.new; [ $$status -le 1 ] && mv $@.new $@
+
+# HAND-OFF VIEWS
+# Each timing view is written in a session with one corner loaded, from a
+# copy of the mode's SDC without set_driving_cell.
+HANDOFF_LIBS := $(foreach mode,$(MODES),$(foreach corner,slow fast,$(HANDOFF)/$(DESIGN)_$(mode)_$(CORNER_$(corner)).lib))
+
+handoff: $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).pins \
+	$(HANDOFF)/$(DESIGN)_func.sdc $(HANDOFF)/$(DESIGN)_shift.sdc $(HANDOFF_LIBS) \
+	$(HANDOFF)/$(DESIGN)_rcmax.spef $(HANDOFF)/$(DESIGN)_rcmin.spef $(HANDOFF)/clock_report.txt
+	ls -l $(HANDOFF)
+
+$(HANDOFF)/$(DESIGN).gds: $(RESULTS)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/$(DESIGN).v: $(RESULTS)/final.def
+	@mkdir -p $(@D)
+	cp $(RESULTS)/6_final.v $@
+
+$(HANDOFF)/$(DESIGN).pins: $(ROOT)/flow/madang_dfe.pins
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/$(DESIGN)_func.sdc: $(SDC_func)
+$(HANDOFF)/$(DESIGN)_shift.sdc: $(SDC_shift)
+$(HANDOFF)/$(DESIGN)_%.sdc:
+	@mkdir -p $(@D)
+	cp $(SDC_$*) $@
+
+$(FLOW_WORK)/handoff/%.sdc: FORCE
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $(SDC_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(HANDOFF)/$(DESIGN)_%.lib: $(RESULTS)/6_final.odb $(ROOT)/flow/handoff.tcl \
+		$(FLOW_WORK)/handoff/func.sdc $(FLOW_WORK)/handoff/shift.sdc
+	@mkdir -p $(@D)
+	$(eval mode := $(firstword $(subst _, ,$*)))
+	$(eval corner := $(if $(findstring ss_,$*),slow,fast))
+	$(PNR_FLOW) run RUN_SCRIPT=$(ROOT)/flow/handoff.tcl RUN_LOG_NAME_STEM=7_handoff_$(mode)_$(corner) \
+		HANDOFF_DIR=$(HANDOFF) HANDOFF_MODE=$(mode) HANDOFF_CORNER=$(CORNER_$(corner)) CORNERS=$(corner) \
+		HANDOFF_SDC=$(FLOW_WORK)/handoff/$(mode).sdc > /dev/null
+	test -s $@
+
+# The functional sessions also write the abstract and the SPEF.
+$(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN)_rcmax.spef: $(HANDOFF)/$(DESIGN)_func_$(CORNER_slow).lib
+$(HANDOFF)/$(DESIGN)_rcmin.spef: $(HANDOFF)/$(DESIGN)_func_$(CORNER_fast).lib
+
+$(HANDOFF)/clock_report.txt: $(REPORTS)/clock_report_slow.txt $(REPORTS)/clock_report_fast.txt
+	@mkdir -p $(@D)
+	cat $^ > $@
+
+# SIGN-OFF
+# Everything from the RTL to the GDS, then the sign-off command and the
+# project's own checks. Every part runs before a failure is returned.
+SIGNOFF_OUT := $(ROOT)/build/signoff/full
+
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory -f $(ROOT)/Makefile synth || exit 1; \
+	$(MAKE) --no-print-directory -f $(ROOT)/Makefile gds image || exit 1; \
+	cd $(ROOT) && signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) || status=1; \
+	for target in check clock-report check-scripts scan-shift xcheck ir; do \
+		$(MAKE) --no-print-directory -f $(ROOT)/Makefile $$target IR_POWER_RUN=$(SIGNOFF_OUT) \
+			SCAN_NETLIST=$(RESULTS)/6_final.v || status=1; \
+	done; \
+	$(PYTHON) $(ROOT)/scripts/check_floorplan.py --def $(RESULTS)/final.def $(addprefix --lef ,$(LEFS)) \
+		--config $(ROOT)/flow/config.mk --pins $(ROOT)/doc/interface.rst || status=1; \
+	exit $$status
 
 # SIGN-OFF BEFORE ROUTING
 early: $(RESULTS)/3_place.odb
 	cd $(ROOT) && signoff run signoff/$(DESIGN).toml --early $(RESULTS)/3_place.def
 
 # OWN CHECKS
-check: $(NETLIST)
+check: $(NETLIST) $(SRAM_LEFS)
 	$(PYTHON) $(ROOT)/scripts/check_gating.py --netlist $(NETLIST) \
 		$(addprefix --lef ,$(LEFS)) --limit 85
 

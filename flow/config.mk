@@ -9,9 +9,13 @@ export PLATFORM = sky130hd
 export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/madang_dfe/synth/madang_dfe.v
 export SDC_FILE ?= $(PROJECT_DIR)/constraints/madang_dfe.sdc
 
+# The SRAM LEFs give no antenna area, so nets into them could break the
+# antenna rule in the GDS while the router's check passes. Each input pin
+# gets one in a run-time copy, which the layout and sign-off both read.
 SRAM_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAMS = sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
-export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(FLOW_WORK)/lef/$(sram).lef)
+export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
 
 # CORNERS
 # The SRAMs have a typical view only, and its 0.04 ns slew limit on address
@@ -23,7 +27,9 @@ export SLOW_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib \
   $(foreach sram,$(SRAMS),$(FLOW_WORK)/lib/$(sram)_slow.lib)
 export FAST_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib \
   $(foreach sram,$(SRAMS),$(FLOW_WORK)/lib/$(sram)_fast.lib)
-export RCX_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
+RCX_DIR = $(PDK_ROOT)/sky130A/libs.tech/openlane
+export RCX_RULES = $(RCX_DIR)/rules.openrcx.sky130A.nom.calibre
+export SLOW_RCX_RULES = $(RCX_DIR)/rules.openrcx.sky130A.max.calibre
 
 # RUN
 export NUM_CORES = 8
@@ -40,8 +46,6 @@ export POST_MACRO_PLACE_TCL = $(FLOW_SCRIPTS)/pins.tcl
 export PIN_ORDER_FILE = $(FLOW_SCRIPTS)/madang_dfe.pins
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
 export POST_PDN_TCL = $(FLOW_SCRIPTS)/sram_supply.tcl
-export PWR_NETS_VOLTAGES = VPWR 1.8
-export GND_NETS_VOLTAGES = VGND 0.0
 
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER = met1
@@ -52,12 +56,39 @@ export IO_PLACER_V = met2
 
 # PLACEMENT
 export PLACE_DENSITY = 0.50
+# Slew at the slow corner read 0.75 ns on extracted wires where repair had
+# left it just under the limit, so every repair keeps a margin.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 10
 export GPL_ROUTABILITY_DRIVEN = 0
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/place_targets.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/padding.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_checks.tcl
 
-# CLOCK TREE AND ROUTING
-export PRE_CTS_TCL = $(FLOW_SCRIPTS)/padding.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/routing_setup.tcl
+# CLOCK TREE
+# The clk_core trunk is placed by hand, and its hook sets CTS_ARGS to the
+# leaf nets. Port budgets follow the tree, so timing is repaired after it,
+# from the committed constraints read again (CONSTRAINTS_SDC).
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/clock_trunk.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair.tcl
+export CONSTRAINTS_SDC = $(PROJECT_DIR)/constraints/madang_dfe.sdc
 export HOLD_SLACK_MARGIN = 0.15
+
+# GLOBAL ROUTE
+# Antennas are repaired in the hook after global routing, with a margin.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/routing_setup.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/antennas.tcl
+
+# DETAILED ROUTE
+export DETAILED_ROUTE_ARGS = -bottom_routing_layer met1 -top_routing_layer met4 -or_seed 7 -verbose 1
+export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_repair.tcl
+
+# FINISHING
+# The final report skips its drop analysis, which would take each SRAM's
+# supply as cut off. Sign-off feeds the grid at the chip's met5 crossings.
+export USE_FILL = 1
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =

@@ -41,6 +41,7 @@ class Layout:
     nets: dict  # name: [(component or PIN, pin)]
     blockages: list  # (kind, soft, x0, y0, x1, y1)
     masters: dict
+    regions: dict = field(default_factory=dict)  # name: [(x0, y0, x1, y1)]
 
     def box(self, component):
         """Placed outline of a component."""
@@ -191,7 +192,12 @@ def read_def(path, lef_paths):
         numbers = [int(words[rect + offset]) / units for offset in (2, 3, 6, 7)]
         blockages.append((kind, soft, *numbers))
 
-    return Layout(units, die, core, components, pins, nets, blockages, masters)
+    regions = {}
+    for words in _statements(_section(text, "REGIONS")):
+        numbers = [int(word) / units for word in words if re.fullmatch(r"-?\d+", word)]
+        regions[words[1]] = [tuple(numbers[index:index + 4]) for index in range(0, len(numbers) - 3, 4)]
+
+    return Layout(units, die, core, components, pins, nets, blockages, masters, regions)
 
 
 def unescape(name):

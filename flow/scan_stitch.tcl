@@ -180,10 +180,30 @@ foreach port $clock_ports {
 }
 
 # STITCHING
+# Each chain ends at the last flop in its order that has a reset, so that
+# scan_out is known once reset is asserted. Synchroniser stages are passed
+# over: their data comes from another clock and may stay unknown after the
+# reset ends.
+proc has_reset {inst} {
+  return [expr {[$inst findITerm RESET_B] ne "NULL" || [$inst findITerm SET_B] ne "NULL"}]
+}
+
 set report [open $::env(REPORTS_DIR)/3_scan_chains.rpt w]
 set index 0
 foreach chain $chains {
   lassign $chain port flops
+  set last -1
+  for {set i [expr {[llength $flops] - 1}]} {$i >= 0} {incr i -1} {
+    set inst [lindex $flops $i 0]
+    if { [has_reset $inst] && ![string match *_sync.* [$inst getName]] } {
+      set last $i
+      break
+    }
+  }
+  if { $last < 0 } {
+    utl::error FLW 748 "Chain $index on $port has no flop with a reset outside a synchroniser."
+  }
+  set flops [concat [lreplace $flops $last $last] [list [lindex $flops $last]]]
   set previous [beyond_port_buffers [port_net "scan_in\[$index\]"]]
   foreach flop $flops {
     set inst [lindex $flop 0]

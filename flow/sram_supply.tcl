@@ -31,4 +31,11 @@ foreach inst [$block getInsts] {
   }
 }
 
+# KEEP-OUT REMOVAL
+foreach obstruction [$block getObstructions] {
+  if { [[$obstruction getBBox] getTechLayer] eq $met4 } {
+    odb::dbObstruction_destroy $obstruction
+  }
+}
+
 source [file join [file dirname [info script]] floorplan_checks.tcl]

@@ -27,6 +27,25 @@ MACROS = [
     ("u_cal/u_replica/u_macro", "sky130_sram_2kbyte_1rw1r_32x512_8", "south", "N"),
 ]
 
+# REGISTER PLACES
+# (registers, instance pattern, what they stand beside, pattern of its ports or macro path, at most um)
+REGISTER_PLACES = [
+    ("strobe registers", r"^u_clkctl\.(rx_window|cal_pulse)\$", "ports", r"^radar_", 100.0),
+    ("ancillary stage 1", r"^u_anc\.stage_(data|valid)", "ports", r"^anc_in_", 100.0),
+    ("ancillary stage 2", r"^u_anc\.out_(data|valid)", "ports", r"^anc_out_", 100.0),
+    ("channel 0 converter pin registers", r"^u_ch0\.u_receiver\.pin_", "ports", r"^adc0_(data|core)", 50.0),
+    ("channel 1 converter pin registers", r"^u_ch1\.u_receiver\.pin_", "ports", r"^adc1_(data|core)", 50.0),
+    ("channel 0 output registers", r"^u_ch0\.u_stream\.out_(data|valid)", "ports", r"^out0_(data|valid)", 100.0),
+    ("channel 1 output registers", r"^u_ch1\.u_stream\.out_(data|valid)", "ports", r"^out1_(data|valid)", 100.0),
+    ("channel 0 coefficient registers", r"^u_ch0\.u_equalizer\.u_cmac0\.coef_[iq]", "macro", "u_ch0.u_equalizer.u_bank0.u_macro", 30.0),
+    ("channel 1 coefficient registers", r"^u_ch1\.u_equalizer\.u_cmac0\.coef_[iq]", "macro", "u_ch1.u_equalizer.u_bank0.u_macro", 30.0),
+    ("channel 0 port 0 read registers", r"^u_ch0\.u_equalizer\.lms_rdata", "macro", "u_ch0.u_equalizer.u_bank0.u_macro", 45.0),
+    ("channel 1 port 0 read registers", r"^u_ch1\.u_equalizer\.lms_rdata", "macro", "u_ch1.u_equalizer.u_bank0.u_macro", 45.0),
+    ("capture 0 read registers", r"^u_cal\.read_word\[0\]", "macro", "u_cal.u_capture0.u_macro", 45.0),
+    ("capture 1 read registers", r"^u_cal\.read_word\[1\]", "macro", "u_cal.u_capture1.u_macro", 45.0),
+    ("replica read registers", r"^u_cal\.read_word\[2\]", "macro", "u_cal.u_replica.u_macro", 45.0),
+]
+
 # SCAN
 CHAIN_CLOCKS = ["clk_core"] * 6 + ["clk_adc0", "clk_adc1", "clk_reg"]
 CHAIN_BALANCE = 0.02
@@ -106,9 +125,12 @@ def main():
     report.check(all(DIE_MARGIN - TOLERANCE <= margin < DIE_MARGIN + 2.72 for margin in margins),
                  "core margins " + ", ".join(f"{margin:.2f}" for margin in margins) + f" um are {DIE_MARGIN:.0f} um on the site grid")
 
+    # Filler cells of a routed layout are left out.
     area = {"cells": 0.0, "macros": 0.0}
     for component in design.components.values():
         kind = masters[component.master].kind
+        if kind.startswith("CORE SPACER"):
+            continue
         area["macros" if kind.startswith("BLOCK") else "cells"] += design.area(component)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     placed = 100 * (area["cells"] + area["macros"]) / core_area
@@ -149,8 +171,10 @@ def main():
 
     # KEEP-OUTS
     # Every strip between a macro and a core edge, and every channel between
-    # macros of one row, lies under a soft placement blockage.
+    # macros of one row, lies under a soft placement blockage, or in the
+    # region of the registers that take an SRAM's read data.
     soft = [blockage[2:] for blockage in design.blockages if blockage[0] == "PLACEMENT" and blockage[1]]
+    soft += [box for boxes in design.regions.values() for box in boxes]
 
     def covered(region):
         x0, y0, x1, y1 = region
@@ -220,6 +244,35 @@ def main():
     grid_layers = {layer for layer, width, shape in wires if int(width) > 0 and shape in ("STRIPE", "FOLLOWPIN", "RING")}
     report.check(grid_layers == {"met1", "met4"}, f"power grid on {', '.join(sorted(grid_layers)) or 'nothing'}, want met1 and met4")
 
+    # REGISTER PLACES
+    # Each group's farthest register from its ports, or from its macro's
+    # outline, which holds the read pins. The channels' port 0 registers
+    # span the strip of both banks, so their distance is to the nearer one.
+    components = {layout.unescape(name): component for name, component in design.components.items()}
+    pin_points = {layout.unescape(name): [((shape[1] + shape[3]) / 2, (shape[2] + shape[4]) / 2) for shape in pin.shapes]
+                  for name, pin in design.pins.items()}
+
+    def outline_gap(point, box):
+        return max(box[0] - point[0], 0, point[0] - box[2]) + max(box[1] - point[1], 0, point[1] - box[3])
+
+    for label, pattern, kind, target, limit in REGISTER_PLACES:
+        members = [component for name, component in components.items()
+                   if re.search(pattern, name) and re.search(r"__s?e?df", component.master)]
+        if kind == "ports":
+            points = [point for name, shapes in pin_points.items() if re.search(target, name) for point in shapes]
+            def gap(point):
+                return min(abs(point[0] - x) + abs(point[1] - y) for x, y in points)
+        else:
+            boxes = [design.box(components[target])]
+            if "u_bank0" in target and "lms_rdata" in pattern:
+                boxes.append(design.box(components[target.replace("u_bank0", "u_bank1")]))
+            def gap(point):
+                return min(outline_gap(point, box) for box in boxes)
+        centres = [((box[0] + box[2]) / 2, (box[1] + box[3]) / 2) for box in map(design.box, members)]
+        farthest = max(map(gap, centres)) if centres and (kind != "ports" or points) else None
+        report.check(farthest is not None and farthest <= limit,
+                     f"{label}: {len(members)} registers, farthest {farthest if farthest is None else round(farthest, 1)} um, at most {limit:.0f}")
+
     # SCAN CHAINS
     check_scan(design, report)
 
@@ -252,7 +305,10 @@ def check_scan(design, report):
         return components[name].master
 
     def is_buffer(name):
-        return re.search(r"__(buf|clkbuf|dlygate|dlymetal)\w*_\d+$", master_of(name)) is not None
+        return re.search(r"__(buf|clkbuf|clkdlybuf|dlygate|dlymetal)\w*_\d+$", master_of(name)) is not None
+
+    def is_inverter(name):
+        return re.search(r"__(inv|clkinv|bufinv)_\d+$", master_of(name)) is not None
 
     def single_input(name):
         return [pin for pin, (direction, use) in masters[master_of(name)].pins.items() if direction == "INPUT" and use == "SIGNAL"]
@@ -275,13 +331,16 @@ def check_scan(design, report):
             net = pins_on[(component, inputs[0])]
         return None, gate
 
-    def through_buffers(net):
-        """Loads of a net, looking through buffers."""
+    def through_buffers(net, inverted=False):
+        """Loads of a net, looking through buffers and the pairs of inverters
+        that repair puts in; a load behind an odd number of them is left out."""
         found = []
         for component, pin in loads.get(net, []):
-            if component != "PIN" and is_buffer(component):
-                found.extend(through_buffers(pins_on.get((component, "X"))))
-            else:
+            if component != "PIN" and is_inverter(component):
+                found.extend(through_buffers(pins_on.get((component, "Y")), not inverted))
+            elif component != "PIN" and is_buffer(component):
+                found.extend(through_buffers(pins_on.get((component, "X")), inverted))
+            elif not inverted:
                 found.append((component, pin))
         return found
 

@@ -1,0 +1,197 @@
+# Hooks are sourced inside a procedure, so the settings that the procedures
+# below share are global.
+global clock_delay_cells clock_pad_tolerance
+
+# PADDING CELLS
+# Clock delay cells with their delay at ss_100C_1v60 under a light load,
+# slowest first. clkbuf_8 closes the smallest gaps.
+set clock_delay_cells {
+  {sky130_fd_sc_hd__clkdlybuf4s50_2 0.95}
+  {sky130_fd_sc_hd__clkdlybuf4s25_2 0.62}
+  {sky130_fd_sc_hd__clkdlybuf4s15_2 0.47}
+  {sky130_fd_sc_hd__clkbuf_8 0.0}
+}
+set clock_pad_tolerance 0.10
+
+# Pin by its full name, which may hold brackets, escaped or not
+proc pin_named {name} {
+  set plain [string map [list \\ {}] $name]
+  return [get_pins [string map [list \[ \\\[ \] \\\]] $plain]]
+}
+
+proc iterm_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Latency of the rising clk_core edge at a pin at the slow corner, midway
+# between early and late. The report runs at the global level, so it reads
+# and writes globals.
+proc clock_latency {pin} {
+  set ::arrival_pin [pin_named $pin]
+  with_output_to_variable ::arrival_text { report_arrival -scene slow -digits 4 $::arrival_pin }
+  if { ![regexp {\(clk_core \^\) r ([-0-9.]+):([-0-9.]+)} $::arrival_text -> early late] } {
+    utl::error FLW 761 "No rising clk_core edge reaches $pin."
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+proc clock_latency_mean {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [clock_latency $pin]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+proc clock_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm getIoType] eq "INPUT" } {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+proc centroid_of {iterms} {
+  set x 0.0
+  set y 0.0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found px py
+    set x [expr {$x + $px}]
+    set y [expr {$y + $py}]
+  }
+  return [list [expr {round($x / [llength $iterms])}] [expr {round($y / [llength $iterms])}]]
+}
+
+# Delay cells put in front of load pins until the first of them sees the
+# clock at a target. The cells are tried from the slowest down, each only
+# where it fits the gap.
+proc pad_clock_pins {pins target name location} {
+  global clock_delay_cells clock_pad_tolerance
+  set probe [lindex $pins 0]
+  set location_um [lmap value $location { expr {$value / 1000.0} }]
+  for {set round 0} {$round < 8} {incr round} {
+    estimate_parasitics -placement
+    set gap [expr {$target - [clock_latency $probe]}]
+    if { $gap < $clock_pad_tolerance } {
+      break
+    }
+    set choice [lindex $clock_delay_cells end 0]
+    foreach entry $clock_delay_cells {
+      lassign $entry master delay
+      if { $delay <= $gap } {
+        set choice $master
+        break
+      }
+    }
+    insert_buffer -buffer_cell $choice -load_pins [lmap pin $pins { pin_named $pin }] \
+      -load_pins_on_diff_nets -location $location_um -buffer_name ${name}_$round -net_name ${name}_$round
+  }
+}
+
+# Roots of the clk_core branches: each gate's clock pin, and the ungated delay
+# cell that stands for a gate, with the net below each and its instance
+proc clock_branches {} {
+  set block [ord::get_db_block]
+  set branches {}
+  foreach inst [$block getInsts] {
+    if { [regexp {u_gate_(\w+)\.u_cell$} [$inst getName] -> region]
+         && [string match *sdlclkp* [[$inst getMaster] getName]] } {
+      dict set branches $region [list "[$inst getName]/CLK" [[$inst findITerm GCLK] getNet] $inst]
+    }
+  }
+  set delay [$block findInst clock_ungated_delay]
+  dict set branches ungated [list clock_ungated_delay/A [[$delay findITerm X] getNet] $delay]
+  return $branches
+}
+
+# Register clock pins below a net, through the tree's buffers and inverters.
+# The SRAMs and the chains that feed them are left out.
+proc registers_below {net} {
+  set found {}
+  foreach iterm [clock_sinks $net] {
+    set inst [$iterm getInst]
+    if { [[$inst getMaster] isBlock] || [string match clock_macro_* [$inst getName]] } {
+      continue
+    }
+    set output NULL
+    foreach candidate [$inst getITerms] {
+      if { [$candidate getIoType] eq "OUTPUT" && [$candidate getNet] ne "NULL" } {
+        set output $candidate
+      }
+    }
+    if { [[$inst getMaster] isSequential] || $output eq "NULL" } {
+      lappend found [iterm_name $iterm]
+    } else {
+      lappend found {*}[registers_below [$output getNet]]
+    }
+  }
+  return $found
+}
+
+# Registers that a macro's output pins feed, directly or through up to two
+# cells of logic, such as a bank select
+proc registers_fed_by {macro pattern} {
+  set found {}
+  set nets {}
+  foreach iterm [$macro getITerms] {
+    if { [$iterm getIoType] eq "OUTPUT" && [regexp $pattern [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL" } {
+      lappend nets [$iterm getNet]
+    }
+  }
+  for {set level 0} {$level < 3} {incr level} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [clock_sinks $net] {
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if { [$master isBlock] } {
+          continue
+        }
+        if { [$master isSequential] } {
+          if { [[$iterm getMTerm] getName] eq "D" && $inst ni $found } {
+            lappend found $inst
+          }
+          continue
+        }
+        foreach output [$inst getITerms] {
+          if { [$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL" } {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set nets [lsort -unique $next]
+  }
+  return $found
+}
+
+# Input pins at the top of a branch's tree, below its gate, without the
+# chains to the SRAMs
+proc tree_tops {net} {
+  set tops {}
+  foreach iterm [clock_sinks $net] {
+    if { ![string match clock_macro_* [[$iterm getInst] getName]] } {
+      lappend tops [iterm_name $iterm]
+    }
+  }
+  return $tops
+}
+
+# SRAM clock pins with their place
+proc sram_clock_pins {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { ![[$inst getMaster] isBlock] } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if { [regexp {^clk\d+$} [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL" } {
+        lassign [$iterm getAvgXY] found x y
+        dict set pins [iterm_name $iterm] [list $x $y]
+      }
+    }
+  }
+  return $pins
+}

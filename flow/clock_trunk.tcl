@@ -1,0 +1,175 @@
+source [file join [file dirname [info script]] padding.tcl]
+source [file join [file dirname [info script]] clock_procs.tcl]
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+set trunk_master sky130_fd_sc_hd__clkbuf_16
+set tap_master sky130_fd_sc_hd__clkbuf_8
+set ungated_master sky130_fd_sc_hd__clkbuf_16
+set gate_delay_master sky130_fd_sc_hd__clkdlybuf4s15_1
+set trunk_pitch 400.0
+
+# The gates sit low in their 1.2 to 1.8 ns window. The leaf trees reach the
+# die's edges, and with the gates at 1.65 ns they put registers past the
+# 3.5 ns insertion limit. Extracted wires read the gates up to 0.1 ns
+# earlier than this placement estimate.
+set gate_latency 1.32                   ;# ns at ss_100C_1v60
+
+proc new_cell {master name x y input output} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  if { $input ne "" } {
+    [$inst findITerm A] connect $input
+  }
+  [$inst findITerm X] connect $output
+  return $inst
+}
+
+# CLOCK PORT
+set port [$block findBTerm clk_core]
+set root [$port getNet]
+set port_box [[lindex [$port getBPins] 0] getBBox]
+set trunk_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set core [$block getCoreArea]
+
+# REGIONAL GATES
+# Each gate moves to the centroid of its own sinks: the registers behind it
+# and the clock pins of its SRAMs.
+set branches {}
+foreach iterm [$root getITerms] {
+  set inst [$iterm getInst]
+  if { ![string match *sdlclkp* [[$inst getMaster] getName]] } {
+    continue
+  }
+  if { ![regexp {u_gate_(\w+)\.u_cell$} [$inst getName] -> region] } {
+    utl::error FLW 762 "Clock gate [$inst getName] on clk_core is no regional gate."
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  lassign [centroid_of [clock_sinks $gated]] x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  dict set branches $region [list $inst CLK $gated $x $y]
+
+  # The SRAM clock pins leave the gated net before the tree is built, so
+  # that the distant pins do not hold back the whole tree. Each takes along
+  # the registers that its read port feeds, which stand beside it. The hook
+  # after the tree feeds each such group from the gate by a branch of its
+  # own.
+  set pin_nets {}
+  foreach iterm [clock_sinks $gated] {
+    set macro [$iterm getInst]
+    if { ![[$macro getMaster] isBlock] } {
+      continue
+    }
+    set pin [[$iterm getMTerm] getName]
+    set pin_net [odb::dbNet_create $block "clock_macro_${region}_[$macro getId]_$pin"]
+    $pin_net setSigType CLOCK
+    $iterm disconnect
+    $iterm connect $pin_net
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    regsub {^clk} $pin dout port
+    foreach register [registers_fed_by $macro "^$port\\\["] {
+      set clock_pin [$register findITerm CLK]
+      if { $clock_pin eq "NULL" || [$clock_pin getNet] ne $gated } {
+        continue
+      }
+      lassign [$clock_pin getAvgXY] found x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if { ![dict exists $pin_nets $register] || $distance < [lindex [dict get $pin_nets $register] 1] } {
+        dict set pin_nets $register [list $pin_net $distance]
+      }
+    }
+  }
+  dict for {register choice} $pin_nets {
+    set clock_pin [$register findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect [lindex $choice 0]
+  }
+}
+if { [lsort [dict keys $branches]] ne {cal ch0 ch1} } {
+  utl::error FLW 763 "Expected the gates ch0, ch1 and cal on clk_core, found [dict keys $branches]."
+}
+
+# UNGATED TAP
+# Every other sink of clk_core moves to the net of one buffer at their
+# centroid. A delay cell ahead of it stands in for a gate's delay.
+set ungated_sinks {}
+foreach iterm [$root getITerms] {
+  if { ![string match *sdlclkp* [[[$iterm getInst] getMaster] getName]] } {
+    lappend ungated_sinks $iterm
+  }
+}
+lassign [centroid_of $ungated_sinks] x y
+set ungated [odb::dbNet_create $block clk_core_ungated]
+$ungated setSigType CLOCK
+foreach iterm $ungated_sinks {
+  $iterm disconnect
+  $iterm connect $ungated
+}
+set ungated_input [odb::dbNet_create $block clk_core_ungated_tap]
+$ungated_input setSigType CLOCK
+set buffer [new_cell $ungated_master clock_ungated_buffer $x $y $ungated_input $ungated]
+set delay [new_cell $gate_delay_master clock_ungated_delay $x $y "" $ungated_input]
+dict set branches ungated [list $delay A $ungated $x $y]
+
+# TRUNK
+# Buffers run from the port down the central channel to the lowest tap,
+# one every trunk_pitch. Each branch taps the trunk at the buffer nearest
+# its own height.
+set lowest [tcl::mathfunc::min {*}[lmap {name branch} $branches { lindex $branch 4 }]]
+set y [expr {[$core yMax] - round(5.0 * $dbu)}]
+set pitch [expr {round($trunk_pitch * $dbu)}]
+set input $root
+set nodes {}
+while { 1 } {
+  set index [llength $nodes]
+  set output [odb::dbNet_create $block clk_core_trunk_$index]
+  $output setSigType CLOCK
+  new_cell $trunk_master clock_trunk_$index $trunk_x $y $input $output
+  lappend nodes [list $y $output]
+  set input $output
+  if { $y <= $lowest } {
+    break
+  }
+  set y [expr {max($y - $pitch, $lowest)}]
+}
+
+dict for {name branch} $branches {
+  lassign $branch inst pin gated x y
+  set nearest [lindex [lsort -integer -index 1 [lmap node $nodes { list $node [expr {abs([lindex $node 0] - $y)}] }]] 0 0]
+  lassign $nearest node_y node_net
+  set tap_net [odb::dbNet_create $block clock_tap_${name}_net]
+  $tap_net setSigType CLOCK
+  new_cell $tap_master clock_tap_$name [expr {$trunk_x + round(6.0 * $dbu)}] $node_y $node_net $tap_net
+  [$inst findITerm $pin] connect $tap_net
+}
+detailed_placement
+
+# GATE LATENCY
+# Delay cells beside each gate, and beside the ungated delay cell, bring the
+# clock there to at least gate_latency at the slow corner. The branches are
+# balanced below their gates once the leaf trees stand.
+set_propagated_clock [all_clocks]
+dict for {name branch} $branches {
+  lassign $branch inst pin gated x y
+  pad_clock_pins [list "[$inst getName]/$pin"] $gate_latency clock_pad_$name [list $x $y]
+}
+detailed_placement
+estimate_parasitics -placement
+dict for {name branch} $branches {
+  lassign $branch inst pin
+  utl::info FLW 764 [format "Branch %s: %.3f ns at %s/%s." $name [clock_latency "[$inst getName]/$pin"] [$inst getName] $pin]
+}
+
+# LEAF TREES
+# The tree builder builds below the gates and the ungated buffer only, and
+# the whole trees of the other clocks. The trunk stays as it is. A slew of
+# 0.2 ns at the slow corner keeps the clock pins under 150 ps at typical.
+set leaf_nets [lmap {name branch} $branches { [lindex $branch 2] getName }]
+foreach clock {clk_adc0 clk_adc1 clk_reg} {
+  lappend leaf_nets [[[$block findBTerm $clock] getNet] getName]
+}
+set ::env(CTS_ARGS) [list -clk_nets $leaf_nets -max_skew 0.15 -max_slew 0.2]

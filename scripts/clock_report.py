@@ -1,0 +1,315 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import subprocess
+import sys
+import tempfile
+from pathlib import Path
+
+GATES = ("u_gate_ch0", "u_gate_ch1", "u_gate_cal")
+GATE_WINDOW = (1.2, 1.8)  # ns, port to each gate's clock pin
+MAX_INSERTION = 3.5  # ns, port to every clk_core register and SRAM clock pin
+MAX_SKEW = 0.6  # ns, over the same pins
+MIN_GATED_SHARE = 85.0  # percent of clk_core flops
+MAX_STROBE_CYCLES = 3
+MAX_CONVERTER_INSERTION_FAST = 0.5  # ns, clk_adc0 and clk_adc1 at the fast corner
+CONVERTER_CLOCKS = ("clk_adc0", "clk_adc1")
+PAD_LEAST = 0.10  # ns, the least lag worth a delay cell
+SKEW_AIM = 0.40  # ns of spread that the pads leave, under MAX_SKEW for what routing moves
+STROBES = {  # strobe port: the gates that it opens
+    "radar_rx_window": ("u_gate_ch0", "u_gate_ch1"),
+    "radar_cal_pulse": ("u_gate_ch0", "u_gate_ch1", "u_gate_cal"),
+}
+
+# The measuring session runs in OpenROAD and prints one record a line:
+#   SINK clock region pin latency     (region: a gate's instance, ungated or sram:gate)
+#   GATE instance latency
+#   STROBE port gate flops            (registers between the port and the gate's enable)
+SESSION = r"""
+foreach lef {@LEFS@} { read_lef $lef }
+foreach lib {@LIBS@} { read_liberty $lib }
+read_def @DEF@
+if { "@RULES@" ne "" } {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file @RULES@
+  write_spef @SPEF@
+} else {
+  source @SETRC@
+}
+set ::clock_tree_built 1
+read_sdc @SDC@
+set_propagated_clock [all_clocks]
+if { "@RULES@" ne "" } {
+  read_spef @SPEF@
+} else {
+  estimate_parasitics -placement
+}
+
+set block [ord::get_db_block]
+
+# DEF escapes the brackets in a name, and a pin pattern needs them escaped.
+# The report runs at the global level, so it reads and writes globals.
+proc plain_name {inst pin} {
+  return [string map [list \\ {}] "[$inst getName]/$pin"]
+}
+
+proc latency {inst pin clock} {
+  set ::arrival_pin [get_pins [string map [list \[ \\\[ \] \\\]] [plain_name $inst $pin]]]
+  with_output_to_variable ::arrival_text { report_arrival -digits 5 $::arrival_pin }
+  if { ![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $::arrival_text -> early late] } {
+    return ""
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+proc output_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL" } {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+# Clock sinks below a net, through buffers, inverters and delay cells
+proc walk {net clock region} {
+  foreach iterm [$net getITerms] {
+    if { [$iterm getIoType] ne "INPUT" } {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    set pin [[$iterm getMTerm] getName]
+    if { [$master isBlock] } {
+      puts "SINK $clock sram:$region [plain_name $inst $pin] [latency $inst $pin $clock]"
+    } elseif { [string match *dlclkp* [$master getName]] } {
+      if { $pin eq "CLK" } {
+        puts "GATE [$inst getName] [latency $inst CLK $clock]"
+        walk [[$inst findITerm GCLK] getNet] $clock [$inst getName]
+      }
+    } elseif { [$master isSequential] } {
+      puts "SINK $clock $region [plain_name $inst $pin] [latency $inst $pin $clock]"
+    } elseif { [output_of $inst] ne "NULL" } {
+      walk [output_of $inst] $clock $region
+    }
+  }
+}
+
+foreach clock {clk_core @CONVERTERS@} {
+  walk [[$block findBTerm $clock] getNet] $clock ungated
+}
+
+# Registers between a strobe port and each gate's enable pin, by a search
+# that crosses a register only through its data pins
+proc strobe_depth {port} {
+  set block [ord::get_db_block]
+  set best {}
+  set queue [list [list [[$block findBTerm $port] getNet] 0]]
+  set seen [dict create]
+  while { [llength $queue] > 0 } {
+    set queue [lsort -integer -index 1 $queue]
+    lassign [lindex $queue 0] net depth
+    set queue [lrange $queue 1 end]
+    if { [dict exists $seen [$net getId]] || $depth > 4 } {
+      continue
+    }
+    dict set seen [$net getId] 1
+    foreach iterm [$net getITerms] {
+      if { [$iterm getIoType] ne "INPUT" } {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      set pin [[$iterm getMTerm] getName]
+      if { [$master isBlock] } {
+        continue
+      }
+      if { [string match *dlclkp* [$master getName]] } {
+        if { $pin eq "GATE" && ![dict exists $best [$inst getName]] } {
+          dict set best [$inst getName] $depth
+        }
+        continue
+      }
+      set next [output_of $inst]
+      if { $next eq "NULL" } {
+        continue
+      }
+      if { [$master isSequential] } {
+        if { $pin in {D DE} } {
+          lappend queue [list $next [expr {$depth + 1}]]
+        }
+      } else {
+        lappend queue [list $next $depth]
+      }
+    }
+  }
+  dict for {gate depth} $best {
+    puts "STROBE $port $gate $depth"
+  }
+}
+
+foreach port {@STROBES@} {
+  strobe_depth $port
+}
+"""
+
+
+def measure(args):
+    with tempfile.TemporaryDirectory() as work:
+        spef = Path(work) / "clock_report.spef"
+        script = SESSION
+        for key, value in {
+            "@LEFS@": " ".join(args.lef),
+            "@LIBS@": " ".join(args.liberty),
+            "@DEF@": args.def_path,
+            "@RULES@": args.rc_rules or "",
+            "@SPEF@": str(spef),
+            "@SETRC@": args.setrc or "",
+            "@SDC@": args.sdc,
+            "@CONVERTERS@": " ".join(CONVERTER_CLOCKS),
+            "@STROBES@": " ".join(STROBES),
+        }.items():
+            script = script.replace(key, value)
+        path = Path(work) / "clock_report.tcl"
+        path.write_text(script)
+        command = [os.environ.get("OPENROAD", "openroad"), "-exit", "-no_init", "-no_splash", str(path)]
+        result = subprocess.run(command, capture_output=True, text=True)
+    records = [line.split() for line in result.stdout.splitlines() if line.split()[:1] in (["SINK"], ["GATE"], ["STROBE"])]
+    if result.returncode != 0 or not records:
+        sys.stdout.write(result.stdout[-3000:] + result.stderr[-3000:])
+        print(f"FAIL  the timing session ended with exit {result.returncode} and {len(records)} records")
+        sys.exit(2)
+    return records
+
+
+class Report:
+    def __init__(self):
+        self.misses = 0
+
+    def row(self, figure, value, limit, passed):
+        print(f"{'ok  ' if passed else 'FAIL'}  {figure:44s} {value:>12s}   {limit}")
+        self.misses += not passed
+
+
+def gate_region(instance):
+    return next((gate for gate in GATES if f".{gate}." in f".{instance}."), None)
+
+
+def write_pad_plan(path, sinks):
+    """Delay for each clk_core register and SRAM clock pin that lags the
+    latest sink by more than SKEW_AIM. Nothing is padded further than needed,
+    so the latest sink, which sets the insertion, stays where it is."""
+    core = [sink for sink in sinks if sink[0] == "clk_core"]
+    latest = max(sink[3] for sink in core)
+    floor = latest - SKEW_AIM
+    lines = [f"pin {pin} {floor - value:.3f}" for clock, region, pin, value in core if floor - value >= PAD_LEAST]
+    Path(path).write_text("".join(line + "\n" for line in lines))
+    print(f"latest sink at {latest:.3f} ns; {len(lines)} pins more than {SKEW_AIM} ns ahead of it, written to {path}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="clk_core gates, insertion and skew, at one corner")
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--liberty", action="append", required=True, help="every view of the one corner")
+    parser.add_argument("--sdc", required=True, help="functional constraints")
+    parser.add_argument("--corner", required=True, help="name of the corner, such as ss_100C_1v60")
+    parser.add_argument("--fast", action="store_true", help="the corner is the fast one")
+    parser.add_argument("--rc-rules", help="extraction rules; without them wires are estimated from the placement")
+    parser.add_argument("--setrc", help="layer RC for estimates, used without --rc-rules")
+    parser.add_argument("--pad-plan", help="write the delay that each early branch and SRAM clock pin needs, "
+                        "and judge nothing")
+    args = parser.parse_args()
+
+    records = measure(args)
+    sinks = [(clock, region, pin, float(value)) for kind, clock, region, pin, value in
+             (record for record in records if record[0] == "SINK" and len(record) == 5)]
+    unmeasured = [record[3] for record in records if record[0] == "SINK" and len(record) < 5]
+    gates = {record[1]: float(record[2]) for record in records if record[0] == "GATE" and len(record) == 3}
+    strobes = [(record[1], record[2], int(record[3])) for record in records if record[0] == "STROBE"]
+
+    if args.pad_plan:
+        write_pad_plan(args.pad_plan, sinks)
+        return
+
+    print(f"Clock report at {args.corner}, {'extracted' if args.rc_rules else 'estimated'} wires")
+    print(f"{args.def_path}\n")
+    report = Report()
+    report.row("clock sinks without a rising clk_core edge", str(len(unmeasured)), "none", not unmeasured)
+
+    # GATES
+    for gate in GATES:
+        found = [(instance, value) for instance, value in gates.items() if gate_region(instance) == gate]
+        if len(found) != 1:
+            report.row(f"{gate} clock pin (ns)", "missing", "one gate", False)
+            continue
+        value = found[0][1]
+        report.row(f"{gate} clock pin (ns)", f"{value:.3f}", f"{GATE_WINDOW[0]} to {GATE_WINDOW[1]}",
+                   GATE_WINDOW[0] <= value <= GATE_WINDOW[1])
+
+    # INSERTION AND SKEW
+    core = [sink for sink in sinks if sink[0] == "clk_core"]
+    groups = {
+        "gated flops": [sink[3] for sink in core if gate_region(sink[1]) and not sink[1].startswith("sram:")],
+        "ungated flops": [sink[3] for sink in core if sink[1] == "ungated"],
+        "SRAM clock pins": [sink[3] for sink in core if sink[1].startswith("sram:")],
+    }
+    for name, values in groups.items():
+        if values:
+            print(f"      {name:44s} {len(values):6d} pins, {min(values):.3f} to {max(values):.3f} ns")
+        else:
+            report.row(name, "none", "present", False)
+        if name == "gated flops":
+            for gate in GATES:
+                behind = [sink[3] for sink in core if gate_region(sink[1]) == gate and not sink[1].startswith("sram:")]
+                if behind:
+                    print(f"        behind {gate:41s} {len(behind):6d} pins, {min(behind):.3f} to {max(behind):.3f} ns")
+    for sink in sorted(sink for sink in core if sink[1].startswith("sram:")):
+        print(f"        {sink[2]:48s} {sink[3]:.3f} ns")
+    every = [value for values in groups.values() for value in values]
+    if every:
+        report.row("insertion, all clk_core sinks (ns)", f"{max(every):.3f}", f"at most {MAX_INSERTION}",
+                   max(every) <= MAX_INSERTION)
+        skew = max(every) - min(every)
+        report.row("skew, all clk_core sinks (ns)", f"{skew:.3f}", f"at most {MAX_SKEW}", skew <= MAX_SKEW)
+
+    # GATED SHARE
+    gated = len(groups["gated flops"])
+    total = gated + len(groups["ungated flops"])
+    share = 100.0 * gated / total if total else 0.0
+    report.row("clk_core flops behind the gates (%)", f"{share:.1f}", f"at least {MIN_GATED_SHARE:.0f}",
+               share >= MIN_GATED_SHARE)
+
+    # STROBES
+    # A strobe is registered at one edge and latched into the gate before the
+    # next, so the gated clock runs one cycle after the registers in between.
+    for port, gates_enabled in STROBES.items():
+        for gate in gates_enabled:
+            depths = [depth for name, instance, depth in strobes if name == port and gate_region(instance) == gate]
+            if not depths:
+                continue
+            cycles = min(depths) + 1
+            report.row(f"{port} to {gate} clock (cycles)", str(cycles), f"at most {MAX_STROBE_CYCLES}",
+                       cycles <= MAX_STROBE_CYCLES)
+    for gate in ("u_gate_ch0", "u_gate_ch1"):
+        if not any(gate_region(instance) == gate and name == "radar_rx_window" for name, instance, depth in strobes):
+            report.row(f"radar_rx_window to {gate} clock (cycles)", "no path", f"at most {MAX_STROBE_CYCLES}", False)
+
+    # CONVERTER CLOCKS
+    for clock in CONVERTER_CLOCKS:
+        values = [sink[3] for sink in sinks if sink[0] == clock]
+        if not values:
+            report.row(f"{clock} insertion (ns)", "no sinks", "present", False)
+        elif args.fast:
+            report.row(f"{clock} insertion (ns)", f"{max(values):.3f}", f"under {MAX_CONVERTER_INSERTION_FAST}",
+                       max(values) < MAX_CONVERTER_INSERTION_FAST)
+        else:
+            print(f"      {clock + ' insertion (ns)':44s} {max(values):12.3f}   judged at the fast corner")
+
+    # Exit 1 for a miss, 2 where nothing could be measured
+    print(f"\n{report.misses} missed")
+    sys.exit(1 if report.misses else 0)
+
+
+if __name__ == "__main__":
+    main()
