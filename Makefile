@@ -89,7 +89,8 @@ GRT_INPUTS := $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(ROOT)/flow/config.mk \
 ROUTE_INPUTS := $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc $(SDC_func) $(ROOT)/flow/config.mk \
 	$(ROOT)/flow/route_repair.tcl $(ROOT)/flow/clock_eco.tcl $(ROOT)/flow/clock_procs.tcl \
 	$(ROOT)/scripts/clock_report.py
-FINAL_INPUTS := $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(ROOT)/flow/config.mk
+FINAL_INPUTS := $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(ROOT)/flow/config.mk \
+	$(ROOT)/flow/final_cleanup.tcl
 
 $(STAMPS)/%.sha256: FORCE
 	@mkdir -p $(@D)
@@ -215,7 +216,7 @@ $(RESULTS)/5_route.odb: $(STAMPS)/route.sha256
 # The final report writes the database, the DEF and the netlist before it
 # extracts parasitics, which drop the router's patches.
 $(RESULTS)/6_final.odb: $(STAMPS)/final.sha256
-	$(PNR_FLOW) do-final
+	$(PNR_FLOW) do-final PRE_FINAL_REPORT_TCL=$(ROOT)/flow/final_cleanup.tcl
 
 $(RESULTS)/final.def: $(RESULTS)/6_final.odb
 	cp $(RESULTS)/6_final.def $@
