@@ -89,31 +89,35 @@ their ``+test`` argument (``tb/README.rst``).
        be reached from a grid on met1 to met4.
      - high
      - The SRAM supply pins are also block supply pins, fed by the chip's met5.
-     - flow ``floorplan`` (check_power_grid); sign-off ``grid``
+     - ``scripts/check_supply.py`` and the own IR analysis on the routed
+       layout; sign-off ``grid``, ``macros``, ``ir`` and ``lvs`` cannot judge
+       rings joined only by the chip's met5 and stand pending (run r04)
    * - R11
      - With the edge strips blocked, ``dout0`` could not meet its 27.56 fF limit.
      - high
      - The 40 um strips keep their rows under a soft blockage.
-     - max capacitance on ``*/dout0*`` after global placement; sign-off
-       ``electrical``
+     - sign-off ``electrical`` on the routed layout, 19 of 19 items (run r04)
    * - R12
      - The 1.2 to 1.8 ns gate window cannot hold at the fast corner, since every
        buffer in the kit is at least twice as fast there.
      - high
      - None in the layout. The gates are placed at 1.65 ns at the slow corner,
        and the fast-corner miss stays open with its figure.
-     - clock report at both corners
+     - ``scripts/clock_report.py`` at both corners (run r05); the fast-corner
+       miss stands pending
    * - R13
      - End macros touched the west and east core edges, blocking their pins.
      - medium
      - 40 um from every core edge.
-     - floorplan check script; global routing
+     - ``scripts/check_floorplan.py`` on every placement; sign-off
+       ``routing`` with no violation (run r04)
    * - R14
      - The outline figures did not match what is measured.
      - medium
      - A 2:1 die; starting utilization by the plan's definition, measured by
        our own script, with sign-off's figure beside it.
-     - floorplan check script
+     - ``scripts/check_utilization.py`` (45.04%) beside sign-off's
+       ``utilisation_pct`` (run r04)
    * - R15
      - FIFO words and the held register fields were timed as synchronous
        paths and failed by up to 19 ns.

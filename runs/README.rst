@@ -50,3 +50,33 @@ record beside each row gives the paths, the diagnosis and what followed.
      - not routed
      - 38,531 cells (synthesis), 47,020 placed with taps and buffers, die 3052 x 1526 um
      - ``r03_placement_taps4.rst``
+   * - r04
+     - ``513753f`` plus the flow's clock and routing stages as they stood (stock tree)
+     - GDS, whole sign-off
+     - +0.648 (sign-off)
+     - 0.000
+     - +0.137 (sign-off)
+     - none
+     - 0
+     - 48,217 placed cells, 0.511 mm2 of cells
+     - ``r04_first_signoff.rst``
+   * - r05
+     - ``d16117e`` (planned trunk)
+     - GDS, whole sign-off
+     - +0.536 (flow); sign-off passes every mode and corner
+     - 0.000
+     - +0.031 (flow); sign-off passes
+     - none
+     - see record
+     - 38,524 cells from synthesis
+     - ``r05_trunk_signoff.rst``
+   * - r06
+     - ``9c4329c`` (regions dropped before the final database)
+     - GDS, ``--only placement,lvs``
+     - +0.536 (flow)
+     - 0.000
+     - +0.031 (flow)
+     - none
+     - not run
+     - as r05
+     - ``r05_trunk_signoff.rst``
