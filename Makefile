@@ -327,7 +327,7 @@ check-scripts:
 # CONTINUOUS INTEGRATION
 # Function first, then the flow through placement, the early constraint run on
 # the placed DEF and the proof that the placed netlist equals the RTL.
-ci: model-test check-scripts
+ci: tools-present model-test check-scripts
 	cd $(ROOT) && signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants \
 		--out $(ROOT)/build/signoff/ci-function
 	$(MAKE) --no-print-directory -f $(ROOT)/Makefile check place

@@ -63,20 +63,20 @@ record beside each row gives the paths, the diagnosis and what followed.
    * - r05
      - ``d16117e`` (planned trunk)
      - GDS, whole sign-off
-     - +0.536 (flow); sign-off passes every mode and corner
+     - +0.699 (sign-off); +0.536 (flow)
      - 0.000
-     - +0.031 (flow); sign-off passes
+     - +0.036 (sign-off); +0.031 (flow)
      - none
-     - see record
+     - 0 markers on an older GDS (see record)
      - 38,524 cells from synthesis
      - ``r05_trunk_signoff.rst``
    * - r06
      - ``9c4329c`` (regions dropped before the final database)
-     - GDS, ``--only placement,lvs``
+     - GDS, ``--only placement,lvs``, then ``--only drc``
      - +0.536 (flow)
      - 0.000
      - +0.031 (flow)
      - none
-     - not run
+     - see record
      - as r05
      - ``r05_trunk_signoff.rst``

@@ -54,6 +54,24 @@ Clock report (``scripts/clock_report.py``, extracted wires, one corner a session
      - 0.298, 0.353 ns
      - 0.5 ns
 
+::
+
+    PASS  slack        48 of 48 items passed
+    PASS  electrical   19 of 19 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  rtl          7 of 7 items passed
+    FAIL  clocks       fail slew/func/tt_025C_1v80: 241.21 ps (at most 150),
+                       u_cal.u_cmac.iq_low[21]$_DFFE_PP_/CLK; 1552 of 7285 pins over
+    FAIL  placement    fail legal: check_placement: region placement (24): hold15636, ...
+    FAIL  drc          gds/wires: 3774 shapes of the database are missing from the GDS
+                       (deck: 236 KLayout rules, 0 markers)
+    SIGNOFF FAIL madang_dfe (not signed off): 22 passed; failed: placement, drc, lvs,
+                 clocks; open: macros, grid, ir
+
+Sign-off's figures: setup slack +0.699 ns, hold slack +0.036 ns, power
+152.0 mW, wire length 2.905 m. They are in ``runs/signoff.csv`` (``--record``).
+
 Sign-off items that stand pending (``signoff/pending``):
 
 * grid, macros supply, ir and lvs opens: the SRAM supply rings that only the
@@ -70,7 +88,8 @@ Two faults of this run were ours and are fixed in ``9c4329c``:
   The final stage now drops the regions, and ``signoff run --only placement``
   on the rebuilt layout passed (``build/signoff/r06_check``).
 * ``lvs`` found the GDS older than the database: the snapshot took the GDS of an
-  earlier build. The rebuilt GDS was checked again with ``--only lvs``.
+  earlier build, so the drc and lvs checks compared against the wrong file
+  (the deck itself found no marker on it). The rebuilt GDS was checked again with ``--only lvs``.
 
 Own checks on the routed netlist: the scan flush passed on all nine chains
 (1,151 to 1,152 flops on the six ``clk_core`` chains, 129, 129 and 85 on the
