@@ -20,8 +20,8 @@ empty :=
 space := $(empty) $(empty)
 EQ_JOB_LIBS := $(subst $(space),$(comma)$(space),$(patsubst %,'in/%',$(notdir $(EQ_LIBS))))
 
-.PHONY: eqcheck
-eqcheck: $(EQ_NETLIST) $(SYNTH_LIBS)
+.PHONY: equivalence
+equivalence: $(EQ_NETLIST) $(SYNTH_LIBS)
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
 	cp $(EQ_LIBS) $(EQ_DIR)/in/
