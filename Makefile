@@ -37,7 +37,7 @@ RC_slow := max
 RC_fast := min
 
 -include $(ROOT)/tools/synth.mk
--include $(ROOT)/tools/eqcheck.mk
+-include $(ROOT)/tools/equivalence.mk
 -include $(ROOT)/tools/sim.mk
 -include $(ROOT)/tools/ir.mk
 -include $(ROOT)/tools/present.mk
@@ -333,7 +333,7 @@ ci: tools-present model-test check-scripts
 	$(MAKE) --no-print-directory -f $(ROOT)/Makefile check place
 	cd $(ROOT) && signoff run signoff/$(DESIGN).toml --early $(RESULTS)/3_place.def \
 		--out $(ROOT)/build/signoff/ci-early
-	$(MAKE) --no-print-directory -f $(ROOT)/Makefile eqcheck EQ_NETLIST=$(RESULTS)/3_place.v EQ_SCAN=1
+	$(MAKE) --no-print-directory -f $(ROOT)/Makefile equivalence EQ_NETLIST=$(RESULTS)/3_place.v EQ_SCAN=1
 
 model-test:
 	cd $(ROOT) && $(PYTHON) model/test_model.py
