@@ -77,6 +77,6 @@ record beside each row gives the paths, the diagnosis and what followed.
      - 0.000
      - +0.031 (flow)
      - none
-     - see record
+     - 0
      - as r05
      - ``r05_trunk_signoff.rst``
