@@ -24,12 +24,14 @@ proc iterm_name {iterm} {
 }
 
 # Latency of the rising clk_core edge at a pin at the slow corner, midway
-# between early and late. The report runs at the global level, so it reads
-# and writes globals.
+# between early and late. Below an inverter the edge arrives falling. The
+# report runs at the global level, so it reads and writes globals.
 proc clock_latency {pin} {
   set ::arrival_pin [pin_named $pin]
   with_output_to_variable ::arrival_text { report_arrival -scene slow -digits 4 $::arrival_pin }
-  if { ![regexp {\(clk_core \^\) r ([-0-9.]+):([-0-9.]+)} $::arrival_text -> early late] } {
+  set number {(-?[0-9][0-9.]*)}
+  if { ![regexp "\\(clk_core \\^\\) r $number:$number" $::arrival_text -> early late]
+       && ![regexp "\\(clk_core \\^\\) r \\S+ f $number:$number" $::arrival_text -> early late] } {
     utl::error FLW 761 "No rising clk_core edge reaches $pin."
   }
   return [expr {($early + $late) / 2.0}]
@@ -65,16 +67,19 @@ proc centroid_of {iterms} {
 }
 
 # Delay cells put in front of load pins until the first of them sees the
-# clock at a target. The cells are tried from the slowest down, each only
-# where it fits the gap.
-proc pad_clock_pins {pins target name location} {
+# clock at a target, or within a tolerance of it. The cells are tried from
+# the slowest down, each only where it fits the gap.
+proc pad_clock_pins {pins target name location {tolerance ""}} {
   global clock_delay_cells clock_pad_tolerance
+  if { $tolerance eq "" } {
+    set tolerance $clock_pad_tolerance
+  }
   set probe [lindex $pins 0]
   set location_um [lmap value $location { expr {$value / 1000.0} }]
   for {set round 0} {$round < 8} {incr round} {
     estimate_parasitics -placement
     set gap [expr {$target - [clock_latency $probe]}]
-    if { $gap < $clock_pad_tolerance } {
+    if { $gap <= $tolerance } {
       break
     }
     set choice [lindex $clock_delay_cells end 0]

@@ -10,11 +10,11 @@ set ungated_master sky130_fd_sc_hd__clkbuf_16
 set gate_delay_master sky130_fd_sc_hd__clkdlybuf4s15_1
 set trunk_pitch 400.0
 
-# The gates sit low in their 1.2 to 1.8 ns window. The leaf trees reach the
-# die's edges, and with the gates at 1.65 ns they put registers past the
-# 3.5 ns insertion limit. Extracted wires read the gates up to 0.1 ns
-# earlier than this placement estimate.
-set gate_latency 1.32                   ;# ns at ss_100C_1v60
+# The gates sit low in their 1.2 to 1.8 ns window. The leaf trees and the
+# SRAM chains reach the die's edges, and with the gates at 1.65 ns they put
+# registers past the 3.5 ns insertion limit. Extracted wires read a gate up
+# to 0.04 ns earlier than this placement estimate.
+set gate_latency 1.24                   ;# ns at ss_100C_1v60
 
 proc new_cell {master name x y input output} {
   set block [ord::get_db_block]
@@ -150,18 +150,41 @@ detailed_placement
 
 # GATE LATENCY
 # Delay cells beside each gate, and beside the ungated delay cell, bring the
-# clock there to at least gate_latency at the slow corner. The branches are
-# balanced below their gates once the leaf trees stand.
+# clock there to within one clkbuf_8 of gate_latency at the slow corner. A
+# smaller tap then closes the rest in steps of 0.02 to 0.08 ns, and where
+# none does, the tap stays a clkbuf_8 and one more delay cell goes in. A
+# weak tap slows the gate as well through its slew (clkbuf_2 in place of
+# clkbuf_4 put the cal registers 0.11 ns later), so clkbuf_1 is left out.
+# The branches are balanced below their gates once the leaf trees stand.
+set tap_masters {
+  sky130_fd_sc_hd__clkbuf_8
+  sky130_fd_sc_hd__clkbuf_4
+  sky130_fd_sc_hd__clkbuf_2
+}
 set_propagated_clock [all_clocks]
 dict for {name branch} $branches {
   lassign $branch inst pin gated x y
-  pad_clock_pins [list "[$inst getName]/$pin"] $gate_latency clock_pad_$name [list $x $y]
+  set gate_pin "[$inst getName]/$pin"
+  pad_clock_pins [list $gate_pin] $gate_latency clock_pad_$name [list $x $y] 0.25
+  foreach master $tap_masters {
+    replace_cell clock_tap_$name $master
+    estimate_parasitics -placement
+    if { [clock_latency $gate_pin] >= $gate_latency } {
+      break
+    }
+  }
+  if { [clock_latency $gate_pin] < $gate_latency } {
+    replace_cell clock_tap_$name [lindex $tap_masters 0]
+    pad_clock_pins [list $gate_pin] $gate_latency clock_pad_${name}_last [list $x $y] 0.0
+  }
 }
 detailed_placement
 estimate_parasitics -placement
 dict for {name branch} $branches {
   lassign $branch inst pin
-  utl::info FLW 764 [format "Branch %s: %.3f ns at %s/%s." $name [clock_latency "[$inst getName]/$pin"] [$inst getName] $pin]
+  set tap [[[$block findInst clock_tap_$name] getMaster] getName]
+  utl::info FLW 764 [format "Branch %s: %.3f ns at %s/%s, tap %s." $name [clock_latency "[$inst getName]/$pin"] \
+    [$inst getName] $pin $tap]
 }
 
 # LEAF TREES
