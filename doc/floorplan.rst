@@ -102,7 +102,7 @@ Clock latency budget
      - plan at ss_100C_1v60
    * - port to each gate's clock pin
      - 1.2 to 1.8 ns
-     - 1.65 ns
+     - 1.65 ns; built at 1.245 to 1.441 ns (r07)
    * - port to every flop and SRAM clock pin
      - 3.5 ns
      - 3.0 ns
@@ -114,7 +114,9 @@ Clock latency budget
      - 86.0% at ``TAPS = 4``
 
 A gate at 1.65 ns leaves 1.35 ns for its leaf tree, so the leaves sit at about
-3.0 ns. The ungated tap is padded to the same latency. At the fast corner every
+3.0 ns. The built trunk places the gates earlier, at a 1.24 ns target with
+sized tap buffers, because the SRAM capture registers need chains of their own
+below the calibration gate and the whole tree must stay under 3.5 ns. The ungated tap is padded to the same latency. At the fast corner every
 clock buffer and delay cell of the kit is at most 0.47 times as slow as at the
 slow corner (``clkbuf_8`` at 0.1 ns input slew into 31 fF: 0.274 ns against
 0.118 ns), and wire delay cannot make up the difference within the slew limits,

@@ -80,3 +80,13 @@ record beside each row gives the paths, the diagnosis and what followed.
      - 0
      - as r05
      - ``r05_trunk_signoff.rst``
+   * - r07
+     - ``5aca6a3`` (capture-register chains, sized gate taps)
+     - GDS, ``--only slack,electrical,clocks,placement,routing``
+     - +0.684 (sign-off); +0.524 (flow)
+     - 0.000
+     - +0.140 (sign-off); +0.144 (flow)
+     - none
+     - not run
+     - as r05
+     - ``r07_capture_chains.rst``

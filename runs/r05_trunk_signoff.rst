@@ -16,9 +16,10 @@ The first build of this trunk could not be read by the netlist reader::
     was already created
 
 The SRAM chains, their leaf groups and the trunk taps gave a cell and its
-output net the same name. The nets now take a ``_net`` suffix. That rebuild
-also moved the tree: insertion at ss_100C_1v60 went from 3.218 ns to 3.757 ns,
-with the late pins behind the calibration gate.
+output net the same name. The nets now take a ``_net`` suffix. The insertion
+then read 3.757 ns at ss_100C_1v60 against 3.218 ns before; r07 shows that the
+earlier figure was the misreading, since extraction lost the wires of the
+clashing nets.
 
 Clock report (``scripts/clock_report.py``, extracted wires, one corner a session):
 
@@ -78,8 +79,7 @@ Sign-off items that stand pending (``signoff/pending``):
   chip's met5 joins (see r04); ``scripts/check_supply.py`` passes on this
   layout with every piece fed.
 * clocks slew: 241 ps at tt_025C_1v80 against 150 ps on 1,552 of 7,285 clock
-  pins. The stock tree of r04 passed, so the trunk's leaf trees or its
-  balancing delay cells are the cause, which is not traced yet.
+  pins, traced and fixed in r07.
 
 Two faults of this run were ours and are fixed in ``9c4329c``:
 
