@@ -99,3 +99,10 @@ max = 4.5
 [[goal]]
 figure = "bench_equalizer_cycles"
 max = 4
+
+# OUTLINE
+# Fixed at RTL freeze: 3052.00 x 1526.00 um, 2:1, from 45% starting utilization of the frozen netlist.
+[[goal]]
+figure = "die_area_um2"
+min = 4657352
+max = 4657352
