@@ -90,3 +90,13 @@ record beside each row gives the paths, the diagnosis and what followed.
      - not run
      - as r05
      - ``r07_capture_chains.rst``
+   * - r08
+     - ``ratio`` branch, no layout
+     - ff/ss delay ratio of cells and wire stages, from Liberty and extraction rules
+     - not run
+     -
+     -
+     -
+     -
+     - 63 single-input cells
+     - ``gate_window_analysis.rst``
