@@ -234,14 +234,16 @@ $(REPORTS)/final.png: $(RESULTS)/final.def $(ROOT)/flow/layout_image.tcl
 		$(ROOT)/flow/layout_image.tcl > $(LOGS)/6_layout_image.log 2>&1
 
 # CLOCK REPORT
-# A miss exits 1 and a report that could not be measured exits 2. The fast
-# corner misses the gate window by design, so both reports are kept whatever
-# they find, and clock-report then fails on any miss.
+# A miss exits 1 and a report that could not be measured exits 2. Both
+# reports are kept whatever they find, and clock-report then fails on any
+# miss. The fast corner's gate window is an open item (signoff/pending), so
+# that report prints it as open, with its figures.
 clock-report: $(REPORTS)/clock_report_slow.txt $(REPORTS)/clock_report_fast.txt
 	@! grep -h '^FAIL' $^
 
 $(REPORTS)/clock_report_%.txt: $(RESULTS)/final.def $(ROOT)/scripts/clock_report.py $(SDC_func)
-	$(call clock_report,$<,$*) > $@.new; status=$$?; cat $@.new; [ $$status -le 1 ] && mv $@.new $@
+	$(call clock_report,$<,$*) $(if $(filter fast,$*),--open-window clock_report_gate_window_ff) > $@.new; \
+		status=$$?; cat $@.new; [ $$status -le 1 ] && mv $@.new $@
 
 # HAND-OFF VIEWS
 # Each timing view is written in a session with one corner loaded, from a

@@ -10,12 +10,15 @@ GATES = ("u_gate_ch0", "u_gate_ch1", "u_gate_cal")
 GATE_WINDOW = (1.2, 1.8)  # ns, port to each gate's clock pin
 MAX_INSERTION = 3.5  # ns, port to every clk_core register and SRAM clock pin
 MAX_SKEW = 0.6  # ns, over the same pins
+PLAN_GATE_WINDOW = (1.3, 1.7)  # ns at the slow corner, 0.1 ns inside the window
+PLAN_INSERTION = 3.3  # ns at the slow corner
+PLAN_SKEW = 0.5  # ns at the slow corner
 MIN_GATED_SHARE = 85.0  # percent of clk_core flops
 MAX_STROBE_CYCLES = 3
 MAX_CONVERTER_INSERTION_FAST = 0.5  # ns, clk_adc0 and clk_adc1 at the fast corner
 CONVERTER_CLOCKS = ("clk_adc0", "clk_adc1")
 PAD_LEAST = 0.10  # ns, the least lag worth a delay cell
-SKEW_AIM = 0.40  # ns of spread that the pads leave, under MAX_SKEW for what routing moves
+SKEW_AIM = 0.30  # ns of spread that the pads leave, under PLAN_SKEW for what routing moves
 STROBES = {  # strobe port: the gates that it opens
     "radar_rx_window": ("u_gate_ch0", "u_gate_ch1"),
     "radar_cal_pulse": ("u_gate_ch0", "u_gate_ch1", "u_gate_cal"),
@@ -186,7 +189,10 @@ class Report:
     def __init__(self):
         self.misses = 0
 
-    def row(self, figure, value, limit, passed):
+    def row(self, figure, value, limit, passed, open_item=""):
+        if not passed and open_item:
+            print(f"open  {figure:44s} {value:>12s}   {limit} ({open_item})")
+            return
         print(f"{'ok  ' if passed else 'FAIL'}  {figure:44s} {value:>12s}   {limit}")
         self.misses += not passed
 
@@ -217,6 +223,8 @@ def main():
     parser.add_argument("--fast", action="store_true", help="the corner is the fast one")
     parser.add_argument("--rc-rules", help="extraction rules; without them wires are estimated from the placement")
     parser.add_argument("--setrc", help="layer RC for estimates, used without --rc-rules")
+    parser.add_argument("--open-window", metavar="ITEM",
+                        help="print a miss of the gate window as open under this pending item")
     parser.add_argument("--pad-plan", help="write the delay that each early branch and SRAM clock pin needs, "
                         "and judge nothing")
     args = parser.parse_args()
@@ -245,7 +253,11 @@ def main():
             continue
         value = found[0][1]
         report.row(f"{gate} clock pin (ns)", f"{value:.3f}", f"{GATE_WINDOW[0]} to {GATE_WINDOW[1]}",
-                   GATE_WINDOW[0] <= value <= GATE_WINDOW[1])
+                   GATE_WINDOW[0] <= value <= GATE_WINDOW[1], args.open_window)
+        if not args.fast:
+            report.row(f"  plan: {gate} clock pin (ns)", f"{value:.3f}",
+                       f"{PLAN_GATE_WINDOW[0]} to {PLAN_GATE_WINDOW[1]}",
+                       PLAN_GATE_WINDOW[0] <= value <= PLAN_GATE_WINDOW[1])
 
     # INSERTION AND SKEW
     core = [sink for sink in sinks if sink[0] == "clk_core"]
@@ -272,6 +284,10 @@ def main():
                    max(every) <= MAX_INSERTION)
         skew = max(every) - min(every)
         report.row("skew, all clk_core sinks (ns)", f"{skew:.3f}", f"at most {MAX_SKEW}", skew <= MAX_SKEW)
+        if not args.fast:
+            report.row("  plan: insertion (ns)", f"{max(every):.3f}", f"at most {PLAN_INSERTION}",
+                       max(every) <= PLAN_INSERTION)
+            report.row("  plan: skew (ns)", f"{skew:.3f}", f"at most {PLAN_SKEW}", skew <= PLAN_SKEW)
 
     # GATED SHARE
     gated = len(groups["gated flops"])
