@@ -37,13 +37,22 @@ for {set round 0} {$round < 2} {incr round} {
 }
 
 # SRAM PADDING
-# Pins that their chain brings in early, and the leaf buffers of the read
-# registers beside them, are padded to the registers' mean.
+# Pins that their chain brings in early, the trees of the stream registers
+# and the leaf buffers of the read registers are padded to the registers'
+# mean.
 estimate_parasitics -placement
 set target [clock_latency_mean [concat {*}[lmap {name branch} $branches { registers_below [lindex $branch 1] }]]]
 dict for {pin place} $sram_pins {
   set name "clock_sram_[string map {. _ / _} $pin]"
   pad_clock_pins [list $pin] $target $name $place
+}
+foreach net [$block getNets] {
+  if { [string match clock_macro_*_stream [$net getName]] } {
+    set tops [tree_tops $net]
+    set early [expr {$target - [clock_latency_mean [registers_below $net]]}]
+    pad_clock_pins $tops [expr {[clock_latency [lindex $tops 0]] + $early}] clock_sram_[$net getName] \
+      [centroid_of [clock_sinks $net]]
+  }
 }
 foreach inst [$block getInsts] {
   if { [string match clock_macro_*_leaf_* [$inst getName]] } {

@@ -103,7 +103,12 @@ proc clock_branches {} {
   foreach inst [$block getInsts] {
     if { [regexp {u_gate_(\w+)\.u_cell$} [$inst getName] -> region]
          && [string match *sdlclkp* [[$inst getMaster] getName]] } {
-      dict set branches $region [list "[$inst getName]/CLK" [[$inst findITerm GCLK] getNet] $inst]
+      set net [[$inst findITerm GCLK] getNet]
+      set drive [$block findInst clock_drive_$region]
+      if { $drive ne "NULL" } {
+        set net [[$drive findITerm X] getNet]
+      }
+      dict set branches $region [list "[$inst getName]/CLK" $net $inst]
     }
   }
   set delay [$block findInst clock_ungated_delay]
@@ -200,3 +205,101 @@ proc sram_clock_pins {} {
   }
   return $pins
 }
+
+# CHAINS
+# Buffer and inverter chains carry a gate's clock to distant SRAM clock pins
+# and register groups.
+set ::clock_chain_master sky130_fd_sc_hd__clkinv_16
+set ::clock_leaf_master sky130_fd_sc_hd__clkbuf_16
+set ::clock_chain_pitch 700.0
+
+# Whether a path of axis-parallel legs runs through a macro
+proc path_blocked {points} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { ![[$inst getMaster] isBlock] } {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+      lassign $from x1 y1
+      lassign $to x2 y2
+      if { max($x1, $x2) > [$box xMin] && min($x1, $x2) < [$box xMax]
+           && max($y1, $y2) > [$box yMin] && min($y1, $y2) < [$box yMax] } {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# A clock buffer at the start of a path of two legs, then pairs of clock
+# inverters at even steps along it. An inverter drives a long wire in about
+# 0.4 ps/um at the slow corner, a buffer in 0.6, and the buffer in front
+# spares the gate their input load. Returns the net that the last one drives.
+proc place_chain {prefix points count input output} {
+  set block [ord::get_db_block]
+  lassign $points start corner end
+  set first_leg [expr {abs([lindex $corner 0] - [lindex $start 0]) + abs([lindex $corner 1] - [lindex $start 1])}]
+  set length [expr {$first_leg + abs([lindex $end 0] - [lindex $corner 0]) + abs([lindex $end 1] - [lindex $corner 1])}]
+  for {set i 0} {$i < $count} {incr i} {
+    set along [expr {$length * $i / double($count)}]
+    if { $along <= $first_leg } {
+      lassign [list $start $corner $along] from to step
+    } else {
+      lassign [list $corner $end [expr {$along - $first_leg}]] from to step
+    }
+    lassign $from x1 y1
+    lassign $to x2 y2
+    set x [expr {$x1 + ($x2 > $x1 ? 1 : ($x2 < $x1 ? -1 : 0)) * $step}]
+    set y [expr {$y1 + ($y2 > $y1 ? 1 : ($y2 < $y1 ? -1 : 0)) * $step}]
+    set cell [expr {$i == 0 ? $::clock_leaf_master : $::clock_chain_master}]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] "${prefix}_$i"]
+    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $input
+    if { $i == $count - 1 && $output ne "" } {
+      set next $output
+    } else {
+      set next [odb::dbNet_create $block "${prefix}_${i}_net"]
+      $next setSigType CLOCK
+    }
+    [$buffer findITerm [expr {$i == 0 ? "X" : "Y"}]] connect $next
+    set input $next
+  }
+  return $input
+}
+
+# Chain from a gate to the centroid of registers, along whichever way round
+# misses the macros
+proc chain_to_registers {start registers} {
+  lassign [centroid_of [lmap register $registers { lindex $register 0 }]] end_x end_y
+  set points [list $start [list $end_x [lindex $start 1]] [list $end_x $end_y]]
+  if { [path_blocked $points] } {
+    set turned [list $start [list [lindex $start 0] $end_y] [list $end_x $end_y]]
+    if { ![path_blocked $turned] } {
+      set points $turned
+    }
+  }
+  set length [expr {abs($end_x - [lindex $start 0]) + abs($end_y - [lindex $start 1])}]
+  set count [expr {1 + 2 * max(1, int(round($length / (2 * $::clock_chain_pitch * [[ord::get_db_block] getDbUnitsPerMicron]))))}]
+  return [list $count $points]
+}
+
+# Chains start from a buffer of their own beside the gate, so that the gate
+# drives two buffers and the chains see a sharp edge.
+proc chain_source {region gate} {
+  set block [ord::get_db_block]
+  set net [$block findNet clock_chains_$region]
+  if { $net ne "NULL" } {
+    return $net
+  }
+  set net [odb::dbNet_create $block clock_chains_$region]
+  $net setSigType CLOCK
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::clock_leaf_master] clock_drive_${region}_chains]
+  $buffer setLocation {*}[$gate getLocation]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect [[$gate findITerm GCLK] getNet]
+  [$buffer findITerm X] connect $net
+  return $net
+}
+

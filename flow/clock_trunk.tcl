@@ -10,11 +10,12 @@ set ungated_master sky130_fd_sc_hd__clkbuf_16
 set gate_delay_master sky130_fd_sc_hd__clkdlybuf4s15_1
 set trunk_pitch 400.0
 
-# The gates sit low in their 1.2 to 1.8 ns window. The leaf trees and the
-# SRAM chains reach the die's edges, and with the gates at 1.65 ns they put
-# registers past the 3.5 ns insertion limit. Extracted wires read a gate up
-# to 0.04 ns earlier than this placement estimate.
-set gate_latency 1.24                   ;# ns at ss_100C_1v60
+set drive_master sky130_fd_sc_hd__clkbuf_16
+
+# The gates sit low in their 1.2 to 1.8 ns window, at least 0.1 ns inside
+# it, so that the leaf trees keep the insertion under 3.3 ns. Extracted
+# wires read a gate up to 0.04 ns earlier than this placement estimate.
+set gate_latency 1.35                   ;# ns at ss_100C_1v60
 
 proc new_cell {master name x y input output} {
   set block [ord::get_db_block]
@@ -39,6 +40,7 @@ set core [$block getCoreArea]
 # Each gate moves to the centroid of its own sinks: the registers behind it
 # and the clock pins of its SRAMs.
 set branches {}
+set stream_nets {}
 foreach iterm [$root getITerms] {
   set inst [$iterm getInst]
   if { ![string match *sdlclkp* [[$inst getMaster] getName]] } {
@@ -48,10 +50,51 @@ foreach iterm [$root getITerms] {
     utl::error FLW 762 "Clock gate [$inst getName] on clk_core is no regional gate."
   }
   set gated [[$inst findITerm GCLK] getNet]
+
+  # The output stream registers stand at the east edge, about 1 mm from the
+  # rest of their channel. They leave the gated net for a chain of their
+  # own, and the gate moves to the centroid of what stays.
+  set stream_net NULL
+  foreach iterm [clock_sinks $gated] {
+    set register [$iterm getInst]
+    if { [string match "u_$region.u_stream.*" [$register getName]] && [[$register getMaster] isSequential] } {
+      if { $stream_net eq "NULL" } {
+        set stream_net [odb::dbNet_create $block "clock_macro_${region}_stream"]
+        $stream_net setSigType CLOCK
+      }
+      $iterm disconnect
+      $iterm connect $stream_net
+    }
+  }
   lassign [centroid_of [clock_sinks $gated]] x y
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   dict set branches $region [list $inst CLK $gated $x $y]
+
+  # The gate drives a clock buffer beside it for its tree, and the hook
+  # after the tree adds one for the chains. Loaded with ten chains and the
+  # tree directly, the calibration gate took 0.6 ns and passed on 0.4 ns of
+  # slew.
+  set gate_net [odb::dbNet_create $block "clock_gate_$region"]
+  $gate_net setSigType CLOCK
+  [$inst findITerm GCLK] disconnect
+  [$inst findITerm GCLK] connect $gate_net
+  new_cell $drive_master clock_drive_$region $x $y $gate_net $gated
+
+  # The stream registers' chain runs from the gate to their centroid, and
+  # the tree builder builds their own small tree below a buffer at its end.
+  # An inverter there would be copied to each load before the tree is built.
+  if { $stream_net ne "NULL" } {
+    set registers [lmap iterm [clock_sinks $stream_net] {
+      lassign [$iterm getAvgXY] found register_x register_y
+      list $iterm $register_x $register_y
+    }]
+    lassign [chain_to_registers [list $x $y] $registers] count points
+    set chain_end [place_chain clock_macro_${region}_stream_chain $points $count [chain_source $region $inst] ""]
+    lassign [lindex $points end] end_x end_y
+    new_cell $drive_master clock_macro_${region}_stream_root $end_x $end_y $chain_end $stream_net
+    lappend stream_nets [$stream_net getName]
+  }
 
   # The SRAM clock pins leave the gated net before the tree is built, so
   # that the distant pins do not hold back the whole tree. Each takes along
@@ -162,7 +205,48 @@ set tap_masters {
   sky130_fd_sc_hd__clkbuf_2
 }
 set_propagated_clock [all_clocks]
+
+# GATE WINDOW TRIALS
+# A trial layout (GATE_WINDOW_TRIAL) builds the path from the tap to the ch0
+# gate from pairs of one kind of stage until the gate sees the clock at
+# trial_latency at the slow corner, so that its delay can be measured at
+# both corners. cells: clkinv_16 pairs beside the gate, the kit's cell with
+# the highest fast-to-slow delay ratio. wire: clkinv_16 stages that each
+# drive trial_span of wire, up and down beside the gate.
+set trial [expr {[info exists ::env(GATE_WINDOW_TRIAL)] ? $::env(GATE_WINDOW_TRIAL) : ""}]
+set trial_latency 1.55
+set trial_span 500.0
+if { $trial ne "" } {
+  lassign [dict get $branches ch0] inst pin gated x y
+  set gate_pin "[$inst getName]/$pin"
+  set gate_iterm [$inst findITerm $pin]
+  set low [expr {max([$core yMin], $y - round($trial_span / 2 * $dbu))}]
+  set high [expr {min([$core yMax] - round(3.0 * $dbu), $low + round($trial_span * $dbu))}]
+  set stage 0
+  while { [clock_latency $gate_pin] < $trial_latency && $stage < 40 } {
+    foreach step {0 1} {
+      set input [$gate_iterm getNet]
+      set output [odb::dbNet_create $block clock_trial_${stage}_net]
+      $output setSigType CLOCK
+      $gate_iterm disconnect
+      $gate_iterm connect $output
+      set cell_y [expr {$trial eq "wire" ? ($stage % 2 ? $low : $high) : $y}]
+      set cell [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_16] clock_trial_$stage]
+      $cell setLocation $x $cell_y
+      $cell setPlacementStatus PLACED
+      [$cell findITerm A] connect $input
+      [$cell findITerm Y] connect $output
+      incr stage
+    }
+    estimate_parasitics -placement
+  }
+  utl::info FLW 769 [format "Trial %s: %d stages, ch0 gate at %.3f ns." $trial $stage [clock_latency $gate_pin]]
+}
+
 dict for {name branch} $branches {
+  if { $trial ne "" && $name eq "ch0" } {
+    continue
+  }
   lassign $branch inst pin gated x y
   set gate_pin "[$inst getName]/$pin"
   pad_clock_pins [list $gate_pin] $gate_latency clock_pad_$name [list $x $y] 0.25
@@ -191,7 +275,7 @@ dict for {name branch} $branches {
 # The tree builder builds below the gates and the ungated buffer only, and
 # the whole trees of the other clocks. The trunk stays as it is. A slew of
 # 0.2 ns at the slow corner keeps the clock pins under 150 ps at typical.
-set leaf_nets [lmap {name branch} $branches { [lindex $branch 2] getName }]
+set leaf_nets [concat [lmap {name branch} $branches { [lindex $branch 2] getName }] $stream_nets]
 foreach clock {clk_adc0 clk_adc1 clk_reg} {
   lappend leaf_nets [[[$block findBTerm $clock] getNet] getName]
 }
