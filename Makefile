@@ -245,25 +245,28 @@ $(REPORTS)/clock_report_%.txt: $(RESULTS)/final.def $(ROOT)/scripts/clock_report
 
 # HAND-OFF VIEWS
 # Each timing view is written in a session with one corner loaded, from a
-# copy of the mode's SDC without set_driving_cell.
+# copy of the mode's SDC (flow/view_sdc.py) without set_driving_cell and
+# without the reset pins' exceptions. The shift views also time scan_en and
+# test_mode, which shift holds at 1, so that every port has arcs in some
+# mode. The views leave out the fill above met4, where the chip's straps
+# cross the block.
 HANDOFF_LIBS := $(foreach mode,$(MODES),$(foreach corner,slow fast,$(HANDOFF)/$(DESIGN)_$(mode)_$(CORNER_$(corner)).lib))
-
-handoff: $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).pins \
+HANDOFF_VIEWS := $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).pins \
 	$(HANDOFF)/$(DESIGN)_func.sdc $(HANDOFF)/$(DESIGN)_shift.sdc $(HANDOFF_LIBS) \
 	$(HANDOFF)/$(DESIGN)_rcmax.spef $(HANDOFF)/$(DESIGN)_rcmin.spef $(HANDOFF)/clock_report.txt
+MET5 := 72
+VIEW_TIMED_shift := --timed scan_en test_mode
+
+handoff: $(HANDOFF_VIEWS)
 	ls -l $(HANDOFF)
 
-$(HANDOFF)/$(DESIGN).gds: $(RESULTS)/final.gds
+$(HANDOFF)/$(DESIGN).gds: $(RESULTS)/final.gds $(ROOT)/flow/handoff_gds.py
 	@mkdir -p $(@D)
-	cp $< $@
+	$(KLAYOUT) -zz -rd input_gds=$< -rd output_gds=$@ -rd drop_layers=$(MET5) -r $(ROOT)/flow/handoff_gds.py
 
 $(HANDOFF)/$(DESIGN).v: $(RESULTS)/final.def
 	@mkdir -p $(@D)
 	cp $(RESULTS)/6_final.v $@
-
-$(HANDOFF)/$(DESIGN).pins: $(ROOT)/flow/madang_dfe.pins
-	@mkdir -p $(@D)
-	cp $< $@
 
 $(HANDOFF)/$(DESIGN)_func.sdc: $(SDC_func)
 $(HANDOFF)/$(DESIGN)_shift.sdc: $(SDC_shift)
@@ -271,9 +274,9 @@ $(HANDOFF)/$(DESIGN)_%.sdc:
 	@mkdir -p $(@D)
 	cp $(SDC_$*) $@
 
-$(FLOW_WORK)/handoff/%.sdc: FORCE
+$(FLOW_WORK)/handoff/%.sdc: $(ROOT)/flow/view_sdc.py FORCE
 	@mkdir -p $(@D)
-	grep -v '^set_driving_cell' $(SDC_$*) > $@.new
+	$(PYTHON) $(ROOT)/flow/view_sdc.py --sdc $(SDC_$*) --output $@.new $(VIEW_TIMED_$*)
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(HANDOFF)/$(DESIGN)_%.lib: $(RESULTS)/6_final.odb $(ROOT)/flow/handoff.tcl \
@@ -286,13 +289,18 @@ $(HANDOFF)/$(DESIGN)_%.lib: $(RESULTS)/6_final.odb $(ROOT)/flow/handoff.tcl \
 		HANDOFF_SDC=$(FLOW_WORK)/handoff/$(mode).sdc > /dev/null
 	test -s $@
 
-# The functional sessions also write the abstract and the SPEF.
-$(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN)_rcmax.spef: $(HANDOFF)/$(DESIGN)_func_$(CORNER_slow).lib
+# The functional sessions also write the abstract, the pin order, the SPEF
+# and the mean clock arrival at their corner.
+$(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).pins $(HANDOFF)/$(DESIGN)_rcmax.spef: $(HANDOFF)/$(DESIGN)_func_$(CORNER_slow).lib
 $(HANDOFF)/$(DESIGN)_rcmin.spef: $(HANDOFF)/$(DESIGN)_func_$(CORNER_fast).lib
 
-$(HANDOFF)/clock_report.txt: $(REPORTS)/clock_report_slow.txt $(REPORTS)/clock_report_fast.txt
+$(HANDOFF)/clock_report.txt: $(REPORTS)/clock_report_slow.txt $(REPORTS)/clock_report_fast.txt \
+		$(HANDOFF)/$(DESIGN)_func_$(CORNER_slow).lib $(HANDOFF)/$(DESIGN)_func_$(CORNER_fast).lib
 	@mkdir -p $(@D)
-	cat $^ > $@
+	cat $(REPORTS)/clock_report_slow.txt $(REPORTS)/clock_report_fast.txt > $@.new
+	printf '\nMean clock arrival at the registers, from which the port budgets count (ns)\n' >> $@.new
+	cat $(foreach corner,slow fast,$(FLOW_WORK)/objects/handoff_arrival_$(CORNER_$(corner)).txt) >> $@.new
+	mv $@.new $@
 
 # SIGN-OFF
 # Everything from the RTL to the GDS, then the sign-off command and the
