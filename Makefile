@@ -249,7 +249,7 @@ $(REPORTS)/clock_report_%.txt: $(RESULTS)/final.def $(ROOT)/scripts/clock_report
 # without the reset pins' exceptions. The shift views also time scan_en and
 # test_mode, which shift holds at 1, so that every port has arcs in some
 # mode. The views leave out the fill above met4, where the chip's straps
-# cross the block.
+# cross the block, and scripts/check_views.py reads every view back.
 HANDOFF_LIBS := $(foreach mode,$(MODES),$(foreach corner,slow fast,$(HANDOFF)/$(DESIGN)_$(mode)_$(CORNER_$(corner)).lib))
 HANDOFF_VIEWS := $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).pins \
 	$(HANDOFF)/$(DESIGN)_func.sdc $(HANDOFF)/$(DESIGN)_shift.sdc $(HANDOFF_LIBS) \
@@ -257,8 +257,12 @@ HANDOFF_VIEWS := $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(
 MET5 := 72
 VIEW_TIMED_shift := --timed scan_en test_mode
 
-handoff: $(HANDOFF_VIEWS)
+handoff: $(HANDOFF_VIEWS) $(SRAM_LEFS)
 	ls -l $(HANDOFF)
+	$(PYTHON) $(ROOT)/scripts/check_views.py --views $(HANDOFF) --design $(DESIGN) \
+		--plan $(ROOT)/flow/madang_dfe.pins --interface $(ROOT)/doc/interface.rst \
+		--limits $(ROOT)/signoff/$(DESIGN).limits.toml $(addprefix --sram-lef ,$(SRAM_LEFS)) \
+		| tee $(REPORTS)/7_check_views.rpt
 
 $(HANDOFF)/$(DESIGN).gds: $(RESULTS)/final.gds $(ROOT)/flow/handoff_gds.py
 	@mkdir -p $(@D)
