@@ -51,13 +51,20 @@ write_timing_model -library_name $::env(DESIGN_NAME)_${mode}_$corner_name \
   $out/$::env(DESIGN_NAME)_${mode}_$corner_name.lib
 
 # CLOCK ARRIVAL
-# Port budgets count from the mean clock arrival at the registers. The clock
-# report of the hand-off carries it, for the chip's own clocks at the edge.
+# Port budgets count from the register nearest the mean clock arrival, which
+# the constraints pick by at_mean_arrival. Its early and late arrival go into
+# the clock report of the hand-off, for the chip's registers at the edge.
 if { $mode eq "func" } {
   set arrival [open $::env(OBJECTS_DIR)/handoff_arrival_$corner_name.txt w]
   foreach clock [all_clocks] {
     set name [get_name $clock]
-    puts $arrival [format "%-10s %-14s %8.3f" $name $corner_name [mean_clock_arrival $name]]
+    set ::arrival_pin [lindex [at_mean_arrival $name] end]
+    with_output_to_variable ::arrival_text { report_arrival -digits 4 $::arrival_pin }
+    if { ![regexp "\\($name \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $::arrival_text -> early late] } {
+      utl::error FLW 783 "No rising arrival of $name at [get_full_name $::arrival_pin]."
+    }
+    puts $arrival [format "%-10s %-14s %8.3f %8.3f  %s" $name $corner_name $early $late \
+      [get_full_name $::arrival_pin]]
   }
   close $arrival
 }

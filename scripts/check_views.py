@@ -630,10 +630,10 @@ def main():
                                     section[1], re.S) if len(section) == 2 else None
                 report.check(bool(figures), f"clock report at {corner}" + (f": clk_core insertion {figures.group(1)} ns, skew {figures.group(2)} ns"
                                                                            if figures else " is missing or has no insertion and skew"))
-            arrival = {(clock, corner): float(value) for clock, corner, value in
-                       re.findall(r"^(clk_\w+)\s+(\S+)\s+(-?\d+\.\d+)\s*$", text, re.M)}
+            arrival = {(clock, corner): (float(early) + float(late)) / 2 for clock, corner, early, late in
+                       re.findall(r"^(clk_\w+)\s+(\S+)\s+(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+\S+\s*$", text, re.M)}
             missing = [f"{clock} at {corner}" for clock in CLOCKS for corner in CORNERS if (clock, corner) not in arrival]
-            report.check(not missing, "mean clock arrival of every clock at both corners" + (f"; missing: {', '.join(missing)}" if missing else ""))
+            report.check(not missing, "arrival at the reference register of every clock at both corners" + (f"; missing: {', '.join(missing)}" if missing else ""))
             outside = []
             for (mode, corner), insertion in insertions.items():
                 for clock, (low, high) in insertion.items():
@@ -641,7 +641,7 @@ def main():
                     if value is not None and not low - ARRIVAL_TOLERANCE <= value <= high + ARRIVAL_TOLERANCE:
                         outside.append(f"{clock} {value:.3f} ns at {corner} outside {low:.3f} to {high:.3f} ns in {mode}")
             if arrival and insertions:
-                report.check(not outside, "each mean arrival lies within the insertion of the timing views"
+                report.check(not outside, "each reference arrival lies within the insertion of the timing views"
                              + (f"; {'; '.join(outside)}" if outside else ""))
 
     print(f"\n{report.failures} failed")
