@@ -44,7 +44,7 @@ RC_fast := min
 include $(ROOT)/tools/pnr.mk
 .DEFAULT_GOAL := all
 
-.PHONY: all synth floorplan place cts grt route final gds image clock-report handoff signoff \
+.PHONY: all synth floorplan place cts grt route final gds image clock-report handoff integration signoff \
 	early check check-scripts ci model-test clean-flow FORCE
 .DELETE_ON_ERROR:
 
@@ -302,9 +302,34 @@ $(HANDOFF)/clock_report.txt: $(REPORTS)/clock_report_slow.txt $(REPORTS)/clock_r
 		$(HANDOFF)/$(DESIGN)_func_$(CORNER_slow).lib $(HANDOFF)/$(DESIGN)_func_$(CORNER_fast).lib
 	@mkdir -p $(@D)
 	cat $(REPORTS)/clock_report_slow.txt $(REPORTS)/clock_report_fast.txt > $@.new
-	printf '\nMean clock arrival at the registers, from which the port budgets count (ns)\n' >> $@.new
+	printf '\nEarly and late clock arrival at the reference register, nearest the mean, from which the port budgets count (ns)\n' >> $@.new
 	cat $(foreach corner,slow fast,$(FLOW_WORK)/objects/handoff_arrival_$(CORNER_$(corner)).txt) >> $@.new
 	mv $@.new $@
+
+# INTEGRATION CHECK
+# The abstract is placed in a top die under the chip's met5 straps, and a top
+# of the block alone is timed from its Liberty at each corner of each mode
+# with clocks, port budgets, drivers and loads only. The straps' crossings
+# with the block's pins then feed the supply check and the IR analysis, with
+# the cell loads of a full sign-off run (IR_POWER_RUN). Every part runs before
+# a failure is returned.
+INTEGRATION_WORK := $(BUILD)/integration
+
+integration: handoff $(SRAM_LEFS)
+	@mkdir -p $(INTEGRATION_WORK)
+	status=0; \
+	$(PYTHON) $(ROOT)/scripts/integration.py --tool $(OPENROAD_EXE) --views $(HANDOFF) --design $(DESIGN) \
+		--tech-lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef --cell-lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
+		--cell-liberty-dir $(CELL_LIB_DIR) --limits $(ROOT)/signoff/$(DESIGN).limits.toml \
+		--sdc func=$(SDC_func) --sdc shift=$(SDC_shift) --plan-sources $(POWER_SOURCES) \
+		--work $(INTEGRATION_WORK) | tee $(INTEGRATION_WORK)/integration.rpt || status=1; \
+	$(PYTHON) $(ROOT)/scripts/check_supply.py --def $(RESULTS)/final.def $(addprefix --lef ,$(LEFS)) \
+		--sources $(INTEGRATION_WORK)/power.toml | tee $(INTEGRATION_WORK)/supply.rpt || status=1; \
+	$(PYTHON) $(ROOT)/scripts/ir_drop.py --tool $(IR_EXE) --def $(RESULTS)/final.def $(addprefix --lef ,$(LEFS)) \
+		--sources $(INTEGRATION_WORK)/power.toml --limits $(ROOT)/signoff/$(DESIGN).limits.toml \
+		--power-report $(IR_POWER_RUN)/report.json --instances $(IR_POWER_RUN)/power/instances.tsv \
+		--corner $(IR_CORNER) --work $(INTEGRATION_WORK)/ir | tee $(INTEGRATION_WORK)/ir.rpt || status=1; \
+	exit $$status
 
 # SIGN-OFF
 # Everything from the RTL to the GDS, then the sign-off command and the
