@@ -16,7 +16,7 @@ PIN_LAYERS = {"west": "met3", "east": "met3", "north": "met2", "south": "met2"}
 SUPPLY_LAYER = "met4"
 OBSTRUCTED = ("met1", "met2", "met3", "met4")
 OPEN_ABOVE = ("met5",)  # the chip's straps and wires cross the block here
-GDS_LAYERS = {"met4": 71, "met5": 72}
+GDS_LAYERS = {"met5": 72}
 LABEL_DATATYPES = (5, 16)  # label and pin datatypes of the sky130 metals
 TOLERANCE = 0.005  # um
 ARRIVAL_TOLERANCE = 0.05  # ns
@@ -510,22 +510,18 @@ def main():
                      + ("" if lef_pins else " (no LEF to compare)") + (f"; {'; '.join(wrong[:EXAMPLES])}" if wrong else ""))
 
     # SDC
-    periods = {}
     if "sdc" in args.only:
         for mode in MODES:
             file = path(f"_{mode}.sdc")
             if not file:
                 continue
-            found = dict((name, float(period)) for period, name in re.findall(
-                r"^\s*create_clock\s+-name\s+(?:\S+\s+)?-period\s+(\S+)\s+\[get_ports\s+(\w+)\]", file.read_text(), re.M))
-            found.update((name, float(period)) for name, period in re.findall(
-                r"^\s*create_clock\s+-name\s+(\w+)\s+-period\s+(\S+)", file.read_text(), re.M))
+            found = {name: float(period) for name, period in re.findall(
+                r"^\s*create_clock\s+-name\s+(\w+)\s+-period\s+(\S+)", file.read_text(), re.M)}
             wanted = {}
             for clock in CLOCKS:
                 entry = next(entry for entry in limits["timing"]["clock"]
                              if (clock in entry["name"] or "*" in entry["name"]) and mode in entry.get("modes", [mode]) and "period_ns" in entry)
                 wanted[clock] = entry["period_ns"]
-            periods[mode] = found
             report.check(found == wanted, f"{file.name} clocks " + ", ".join(f"{name} {period}" for name, period in sorted(found.items()))
                          + ("" if found == wanted else f"; the limits want {wanted}"))
 

@@ -359,7 +359,7 @@ def timing(args, report, work, ports, views):
     clock_report = views / "clock_report.txt"
     mean = arrivals(clock_report) if clock_report.is_file() else {}
     sdcs = dict(entry.split("=", 1) for entry in args.sdc)
-    summary = []
+    summary = {}  # port group: {(view, check): worst slack}
     for mode in MODES:
         rows = budgets(limits, sdcs[mode], mode, ports)
         covered = {row[0] for row in rows}
@@ -404,16 +404,22 @@ def timing(args, report, work, ports, views):
                 ends = re.findall(r"^(\S+)(?:\s+\([^)]*\))?\s+-?[\d.]+\s+-?[\d.]+\s+(-?[\d.]+)\s+\((?:MET|VIOLATED)\)\s*$",
                                   section.group(1), re.M) if section else []
                 violations[kind] = [end for end, value in ends if float(value) < 0]
-                if kind in slack:
-                    summary.append((name, kind, slack[kind], len(ends)))
+                for end, value in ends:
+                    group = re.sub(r"\[\d+\]$", "", end.split("/")[-1])
+                    column = (name, kind)
+                    summary.setdefault(group, {})[column] = min(float(value), summary.get(group, {}).get(column, float("inf")))
             report.check(len(slack) == 2 and min(slack.values()) >= 0 and not any(violations.values()),
                          f"{name}: worst setup {slack.get('setup', float('nan')):+.3f} ns, worst hold {slack.get('hold', float('nan')):+.3f} ns"
                          + "".join(f"; {len(ends)} {kind} violations, such as {listing(ends)}" for kind, ends in violations.items() if ends))
-    if summary:
-        print(f"\n{'view':<22} {'check':<6} {'worst slack (ns)':>17} {'endpoints':>10}")
-        for name, kind, value, count in summary:
-            print(f"{name:<22} {kind:<6} {value:>17.3f} {count:>10}")
-
+    # WORST SLACK BY PORT
+    columns = [(f"{mode}_{corner}", kind) for mode in MODES for corner in CORNERS for kind in ("setup", "hold")
+               if any((f"{mode}_{corner}", kind) in values for values in summary.values())]
+    if columns:
+        print("\nworst slack (ns) at the top, by port")
+        print(f"  {'port':<20}" + "".join(f"{view.split('_')[0] + ' ' + view.split('_')[1][:2] + ' ' + kind:>15}" for view, kind in columns))
+        for group in sorted(summary):
+            print(f"  {group:<20}" + "".join(f"{summary[group][column]:>15.3f}" if column in summary[group] else f"{'':>15}"
+                                         for column in columns))
 
 def main():
     parser = argparse.ArgumentParser(description="Place the block's abstract in a top die under the chip's met5 straps, "
