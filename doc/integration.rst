@@ -1,76 +1,298 @@
 Integration notes
 =================
 
-These notes are for the chip team that places ``madang_dfe``. The ports and the
-register map are in :doc:`interface`, and the outline, pins and grid in
-:doc:`floorplan`.
+``madang_dfe`` is one hard block of 3052.00 x 1526.00 um in sky130hd, routed on
+met1 to met4, with seven SRAMs inside it and four clocks. These notes are for
+the chip team that places it. The ports and the register map are in
+:doc:`interface`, and the floorplan and its budgets in :doc:`floorplan`.
+
+Unless a line says otherwise, the figures come from run r08 (commit
+``7550f12``): its final database, with the views written from it by
+``make handoff`` and read back by ``scripts/check_views.py``, and the
+integration check of ``make integration``. Figures that rest on the SRAMs'
+views are estimates, because those views are typical only (timing) or
+assumed (12 mW each for the supply).
 
 Views
 -----
 
-``make handoff`` builds the views from the routed database:
+``make handoff`` writes the views from the final database into
+``build/madang_dfe/handoff/`` and then reads every one back against the plan.
+It fails on a missing or malformed view.
 
 .. list-table::
    :header-rows: 1
 
    * - view
      - file
-   * - layout
-     - ``build/madang_dfe/handoff/madang_dfe.gds``
+     - read back
+   * - layout, SRAMs merged
+     - ``madang_dfe.gds``
+     - top cell, outline, seven SRAM cells with content, a label for every
+       port, no shape on met5
    * - abstract
-     - ``build/madang_dfe/handoff/madang_dfe.lef``
-   * - timing, one file for each mode and corner
-     - ``build/madang_dfe/handoff/madang_dfe_{func,shift}_{ss_100C_1v60,ff_n40C_1v95}.lib``
-   * - netlist, parasitics, constraints
-     - ``madang_dfe.v``, ``madang_dfe_{rcmax,rcmin}.spef``, the SDC of each mode
+     - ``madang_dfe.lef``
+     - class, size, every port on its planned edge, half and layer and in the
+       planned order, supply pins on met4 covering every SRAM supply bar,
+       obstructions on met1 to met4 and none on met5
+   * - timing, one file a mode and corner
+     - ``madang_dfe_{func,shift}_{ss_100C_1v60,ff_n40C_1v95}.lib``
+     - library and corner, every port with its direction, setup and hold arcs
+       against the port's own clock, clock-to-output arcs, insertion on every
+       clock pin
+   * - netlist
+     - ``madang_dfe.v``
+     - the ports of the port table and the seven SRAMs
+   * - parasitics
+     - ``madang_dfe_rcmax.spef``, ``madang_dfe_rcmin.spef``
+     - every port, more capacitance in the maximum extraction
+   * - constraints
+     - ``madang_dfe_func.sdc``, ``madang_dfe_shift.sdc``
+     - the clock periods of each mode
    * - pin order
-     - ``flow/madang_dfe.pins``
+     - ``madang_dfe.pins``
+     - every port once, in the planned order edge by edge, with the LEF's layer
+       and position
    * - clock report
-     - ``build/madang_dfe/handoff/clock_report.txt``
+     - ``clock_report.txt``
+     - insertion and skew at both corners, and the arrival that the port
+       budgets count from
 
-Each timing view is written in a session with one corner loaded, from an SDC
-without the lines that name the slow library's driving cells, so the fast view
-carries fast clock-to-output figures.
+Each timing view is written in a session with one corner loaded, from a copy
+of the mode's SDC without the drivers, which would otherwise be counted into
+every arc (``flow/view_sdc.py``). The copy also leaves out the exceptions at
+the reset pins, so that the views carry their recovery and removal arcs, and
+the shift copy leaves ``scan_en`` and ``test_mode`` free, so that they get arcs
+too. In the functional views those two are held at 0 and have no arcs.
 
-Placement at the top
---------------------
+The flow's metal fill reaches met5 (215,493 shapes in r08's final database).
+The views leave out every shape above met4, so the hand-off GDS differs from
+``final.gds`` by that fill alone. Before this change the abstract obstructed
+met5 over the whole block, and the chip's grid could not reach the supply pins
+(the grid builder stops with ``VPWR on met4 is blocked by obstructions on
+met5``).
 
-* The block's supply pins are its met4 straps and the SRAMs' met4 supply bars.
-  The chip's met5 straps must cross them, 1.6 um wide every 100 um or denser,
-  and the top's grid joins them with met4 to met5 vias only. No signal of the
-  block uses met5, so the top may route over it on met5 alone.
-* The static drop of 54 mV per rail (3% of 1.8 V) is this block's own, counted
-  from the met5 crossings. The chip's drop down to met5 adds to it and must be
-  budgeted at the top.
-* The pins follow ``flow/madang_dfe.pins`` edge by edge. The converter inputs
-  sit on the west edge, the output streams on the east edge, ``clk_core`` on
-  the north edge over the central channel, and the ancillary bus enters in the
-  north and leaves in the south, in the order of its bits.
+Outline and pins
+----------------
 
-Timing at the edges
--------------------
+The block's origin is its lower left corner. Signal pins sit on the die edge,
+on met3 on the west and east edges and on met2 on the north and south edges.
+``madang_dfe.pins`` lists each edge west to east (north, south) or south to
+north (west, east) with the layer and the pin centre in um.
 
-The block needs no timing exception at its edges. Port budgets count from the
-mean clock arrival at the port registers, except the converter inputs, which
-count from the forwarded clock at the pin. The Liberty views carry the block's
-own clock insertion, so the top balances its clocks against the latency that the
-views give.
+.. list-table::
+   :header-rows: 1
 
-* ``anc_out`` follows ``anc_in`` by exactly two ``clk_core`` cycles. With the
-  ancillary block's launch and the formatter's capture the bus takes three
-  cycles port to port.
-* Scan shift runs every clock at 40 ns with ``scan_en`` and ``test_mode`` at 1.
-  ``scan_in[8:0]`` and ``scan_out[8:0]`` form nine chains: six on ``clk_core``
-  and one each on ``clk_adc0``, ``clk_adc1`` and ``clk_reg``.
+   * - edge
+     - pins
+     - from south or west
+   * - west, met3
+     - 30
+     - channel 1 converter (``adc1_*``, ``clk_adc1``, ``rst_adc1_n``) in the
+       lower half, channel 0 converter in the upper half
+   * - north, met2
+     - 210
+     - register port, strobes, ``clk_reg``, then ``anc_in`` with ``clk_core``
+       and ``rst_core_n`` over the central channel
+   * - south, met2
+     - 149
+     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out`` under the west
+       SRAMs, then ``anc_out`` under the central channel
+   * - east, met3
+     - 68
+     - channel 1 output stream in the lower half, channel 0 in the upper half
 
-Resets and clocks
------------------
+Supply and the chip's straps
+----------------------------
 
-* Every reset pin may be asserted at any time, and is released through the
-  block's own synchroniser.
-* A converter's FIFO restarts after ``rst_core_n`` or ``rst_adcN_n``, and its
-  write side needs a few ``clk_adcN`` edges to clear its pointer. Keep the
-  forwarded clock running through and after a converter reset, or the channel
-  admits nothing until it runs again.
-* ``radar_rx_window`` and ``radar_cal_pulse`` are synchronous to ``clk_core``
-  with 5.0 ns of input delay.
+The block's supply pins are VPWR and VGND on met4, 273 shapes each: the grid's
+met4 straps and the SRAMs' met4 supply bars (28 bars, two a rail on each
+SRAM). Inside the block each rail is in eight pieces, the grid and the seven
+SRAM rings, which only the chip's met5 joins. The chip must place met5 straps
+1.6 um wide every 100 um across the whole block, VPWR centred 25 um and VGND
+75 um above the block's base, and join them to the block's pins by via4 alone.
+The block must therefore sit on a multiple of 100 um from the strap pattern's
+origin. Other patterns are possible, but every SRAM bar must be crossed by a
+strap of its rail, and the drop below was computed for this one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - feed points (via4 at full crossings)
+     - 1,129 on VPWR and 1,152 on VGND, equal to ``signoff/madang_dfe.power.toml``
+   * - feed points on each SRAM ring
+     - 8 a rail, but 6 on VGND of ``u_ch0.u_equalizer.u_bank0`` and ``u_bank1``
+   * - pieces fed
+     - all eight on each rail
+   * - static drop inside the block, fed at those points
+     - IR_FIGURES
+   * - limit for the block's own drop
+     - 54 mV a rail (3% of 1.80 V)
+
+The drop is the block's own, from the met5 crossings down. The chip's drop to
+its met5 straps adds to it and must be budgeted at the chip. Where a strap
+clips only the end of a bar (four places on VGND), no via fits and none is
+counted.
+
+Clocks
+------
+
+Every clock pin takes the chip's clock directly, with no divider or mux in the
+block. The functional periods come from the specification, and shift runs every
+clock at 40 ns. The latency is the block's own insertion from the pin, rising
+edge at zero input slew, from the timing views. Port budgets count from the
+arrival at one register near the mean of each clock (the reference), which the
+clock report gives early and late.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - period (ns), func
+     - insertion at ss_100C_1v60 (ns)
+     - insertion at ff_n40C_1v95 (ns)
+     - reference, ss early / late (ns)
+     - reference, ff early / late (ns)
+   * - ``clk_core``
+     - 11.111
+     - 2.90 to 3.30
+     - 1.05 to 1.21
+     - 2.968 / 3.280
+     - 1.090 / 1.205
+   * - ``clk_adc0``
+     - 12.5, from the converter
+     - 0.63 to 0.66
+     - 0.24 to 0.26
+     - 0.619 / 0.684
+     - 0.241 / 0.267
+   * - ``clk_adc1``
+     - 12.5, from the converter
+     - 0.72 to 0.79
+     - 0.28 to 0.31
+     - 0.735 / 0.812
+     - 0.282 / 0.312
+   * - ``clk_reg``
+     - 40
+     - 0.60 to 0.61
+     - 0.23 to 0.24
+     - 0.578 / 0.639
+     - 0.225 / 0.249
+
+The block's clock report, on the routed database with a ``clkbuf_8`` at each
+clock pin, gives ``clk_core`` an insertion of 3.420 ns and a skew of 0.436 ns
+over every register and SRAM clock pin at ss_100C_1v60, and 1.259 ns and
+0.170 ns at ff_n40C_1v95. The chip's registers that talk to the block through
+budgeted ports should be clocked at the reference arrival.
+
+Resets
+------
+
+Each reset pin asserts its domain at once and is released through a two-flop
+synchroniser on its own clock, so the domain leaves reset at the second rising
+edge of that clock after the pin rises. Each clock must run for the release to
+take effect. Any reset may be asserted at any time, in any order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - domain
+     - what it clears, and what it needs
+   * - ``rst_core_n``
+     - ``clk_core``
+     - all ``clk_core`` logic. Both converter FIFOs stop and restart, the
+       register port holds ``reg_ack`` low, and ``anc_out_valid`` is low for
+       two cycles after the release.
+   * - ``rst_adc0_n``, ``rst_adc1_n``
+     - ``clk_adc0``, ``clk_adc1``
+     - the channel's pin registers and FIFO write side, and the channel's set
+       marks (``PHASE_LOST`` is set). The write side needs a few edges of its
+       converter clock to clear its pointer, so that clock must keep running
+       through and after the reset, or the channel admits nothing.
+   * - ``rst_reg_n``
+     - ``clk_reg``
+     - the register front end, with ``reg_ack`` low. An access that the core
+       had started completes once.
+
+The timing views carry recovery and removal arcs from each reset pin against
+its own clock, so the chip can time the release without an exception. The
+integration check releases each reset within half its clock's period after the
+reference arrival (a budget that the limits do not give and that we take from
+the scan ports' functional budget). A chip that releases a reset
+asynchronously relies on the synchroniser and must declare that path itself.
+In shift, ``test_mode`` takes each reset straight from its pin to the
+registers, with the 20 ns budget of every shift port.
+
+Scan
+----
+
+Shift holds ``scan_en`` and ``test_mode`` at 1 and runs every clock at 40 ns
+(25 MHz). There are nine chains, each on one clock. A chain shifts in on
+``scan_in[N]`` and out on ``scan_out[N]``, and ``scan_out`` is 0 in
+functional use.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops (r08 placement)
+   * - 0 to 5
+     - ``clk_core``
+     - 1,152 each, 1,151 on chain 5
+   * - 6
+     - ``clk_adc0``
+     - 129
+   * - 7
+     - ``clk_adc1``
+     - 129
+   * - 8
+     - ``clk_reg``
+     - 85
+
+A full load takes 1,152 shifts, 46.1 us at 25 MHz. In shift all four clock
+pins must take one test clock. ``scan_en`` and ``test_mode`` must be held
+stable and are timed against ``clk_core``, whose registers see the clock last.
+In functional use they must be tied to 0.
+
+Port budgets
+------------
+
+The integration check times a top that holds only the block, each port
+brought to a top port, from the block's Liberty, with one corner a session.
+Its SDC has clocks, the port delays of ``signoff/madang_dfe.limits.toml``
+(``[[timing.port]]``) and ``constraints/madang_dfe.sdc``, drivers and loads,
+and nothing else: no exception, case analysis or derate. Inputs are driven by
+``sky130_fd_sc_hd__buf_4``, clocks by ``sky130_fd_sc_hd__clkbuf_8``, and
+outputs drive 20 fF. Every port is constrained, and no check fails. The table
+gives the worst slack at the top in functional use.
+
+PORT_TABLE
+
+In shift, with 20 ns each way, the worst slack is SHIFT_FIGURES.
+
+Open items
+----------
+
+* The final GDS keeps the flow's met5 fill. The views leave it out, but the
+  fill itself should stop at met4 in the flow's fill settings, so that the
+  signed-off GDS and the hand-off GDS are the same.
+* The timing views carry no on-chip variation: a port's early and late arcs
+  differ by under 5 ps. On r08 the top read up to 0.10 ns more setup slack
+  than the block's own flat timing at ss_100C_1v60 on the same ports, and
+  between 0.08 ns less and 0.26 ns more hold slack. The chip should derate the
+  block's arcs as it derates its own cells.
+* SRAM timing in the views is from their typical view with 10% derate, and
+  their supply load is the assumed 12 mW each. Every figure that runs through
+  an SRAM is an estimate.
+* The gate window at ff_n40C_1v95 stays open (0.455 to 0.543 ns against 1.2 to
+  1.8 ns, :doc:`floorplan`). It is the block's own and changes nothing at the
+  pins.
+* The SDC views source the sign-off helper for their port budgets
+  (``/opt/signoff/sdc.tcl``), which the chip must have or replace.
+* The reset budget is ours, not the specification's (see Resets).
+* The check joins the chip's straps to the block and times the block's edges.
+  It does not route the chip's signals to the pins, and it does not check the
+  chip's own drop.

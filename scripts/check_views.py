@@ -472,6 +472,7 @@ def main():
         edges = {}
         edge = None
         die = None
+        unread = []
         for line in (views / f"{design}.pins").read_text().splitlines():
             if line.startswith("# Die"):
                 die = tuple(float(value) for value in line.split()[2:6])
@@ -485,7 +486,9 @@ def main():
             elif len(words) == 4 and edge:
                 edges[edge].append((words[0], words[1], float(words[2]), float(words[3])))
             else:
-                report.check(False, f"pin order line '{line}' is not an edge or a port, layer, x and y")
+                unread.append(line)
+        report.check(not unread, "every pin order line is an edge or a port with its layer, x and y"
+                     + (f"; not {len(unread)} lines, such as '{unread[0]}'" if unread else ""))
         report.check(die is not None and (size is None or (abs(die[2] - size[0]) < TOLERANCE and abs(die[3] - size[1]) < TOLERANCE)),
                      f"pin order gives the die {die}" + ("" if size else " (no LEF to compare)"))
         listed = [entry[0] for entries in edges.values() for entry in entries]
