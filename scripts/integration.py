@@ -371,7 +371,7 @@ def timing(args, report, work, ports, views):
             library = views / f"{args.design}_{mode}_{corner}.lib"
             missing = [f"{clock} at {corner}" for clock in CLOCKS if (clock, corner) not in mean]
             if missing or not library.is_file():
-                report.check(False, f"{name}: the views give no " + (f"mean arrival of {', '.join(missing)}" if missing else f"{library.name}"))
+                report.check(False, f"{name}: the views give no " + (f"reference arrival of {', '.join(missing)}" if missing else f"{library.name}"))
                 continue
             sdc = work / f"top_{name}.sdc"
             write_sdc(sdc, rows, limits, mode, corner, mean)
