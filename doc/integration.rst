@@ -6,19 +6,22 @@ met1 to met4, with seven SRAMs inside it and four clocks. These notes are for
 the chip team that places it. The ports and the register map are in
 :doc:`interface`, and the floorplan and its budgets in :doc:`floorplan`.
 
-Unless a line says otherwise, the figures come from run r08 (commit
-``7550f12``): its final database, with the views written from it by
-``make handoff`` and read back by ``scripts/check_views.py``, and the
-integration check of ``make integration``. Figures that rest on the SRAMs'
-views are estimates, because those views are typical only (timing) or
-assumed (12 mW each for the supply).
+Unless a line says otherwise, the figures come from run r08 of commit
+``7550f12``. The views that r08 wrote itself, with that commit's generator,
+fail the read-back (``runs/r08_handoff_views.rst``). We wrote the views again
+from r08's final database with this version of ``make handoff``, which reads
+them back, and ran ``make integration`` on them. Figures that rest on the
+SRAMs' views are marked as estimates, because those views are typical only
+(timing) or assumed (12 mW each for the supply).
 
 Views
 -----
 
 ``make handoff`` writes the views from the final database into
-``build/madang_dfe/handoff/`` and then reads every one back against the plan.
-It fails on a missing or malformed view.
+``build/madang_dfe/handoff/``, and ``scripts/check_views.py`` then reads every
+one back against the plan (``doc/interface.rst``, ``flow/madang_dfe.pins``,
+``signoff/madang_dfe.limits.toml``). The target fails on a missing or
+malformed view.
 
 .. list-table::
    :header-rows: 1
@@ -67,10 +70,9 @@ too. In the functional views those two are held at 0 and have no arcs.
 
 The flow's metal fill reaches met5 (215,493 shapes in r08's final database).
 The views leave out every shape above met4, so the hand-off GDS differs from
-``final.gds`` by that fill alone. Before this change the abstract obstructed
-met5 over the whole block, and the chip's grid could not reach the supply pins
-(the grid builder stops with ``VPWR on met4 is blocked by obstructions on
-met5``).
+``final.gds`` by that fill alone. Views written with the fill obstruct met5 over
+the whole block, and the chip's grid cannot then be built over it (r08's views
+from commit ``7550f12``, ``runs/r08_handoff_views.rst``).
 
 Outline and pins
 ----------------
@@ -126,55 +128,56 @@ strap of its rail, and the drop below was computed for this one.
      - 8 a rail, but 6 on VGND of ``u_ch0.u_equalizer.u_bank0`` and ``u_bank1``
    * - pieces fed
      - all eight on each rail
-   * - static drop inside the block, fed at those points
-     - IR_FIGURES
+   * - static drop inside the block, fed at those points (estimate)
+     - 7.9 mV on VGND and 6.9 mV on VPWR, both at an SRAM supply pin; 0.47 and
+       0.41 mV at the worst standard cell
    * - limit for the block's own drop
      - 54 mV a rail (3% of 1.80 V)
 
-The drop is the block's own, from the met5 crossings down. The chip's drop to
-its met5 straps adds to it and must be budgeted at the chip. Where a strap
-clips only the end of a bar (four places on VGND), no via fits and none is
-counted.
+The drop is the block's own, from the met5 crossings down, at tt_025C_1v80
+with the cell power of r08's sign-off run (55.2 mW) and the assumed 12 mW in
+each SRAM. The chip's drop to its met5 straps adds to it and must be budgeted
+at the chip.
 
 Clocks
 ------
 
-Every clock pin takes the chip's clock directly, with no divider or mux in the
-block. The functional periods come from the specification, and shift runs every
-clock at 40 ns. The latency is the block's own insertion from the pin, rising
-edge at zero input slew, from the timing views. Port budgets count from the
-arrival at one register near the mean of each clock (the reference), which the
-clock report gives early and late.
+Every clock pin drives the block's own tree directly, with no divider or mux
+in the block. The latency is the block's insertion from the pin, rising edge
+at zero input slew, from the timing views. Port budgets count from the arrival
+at one register near the mean of each clock (the reference), which the clock
+report gives early and late. In shift every clock pin takes the one test clock
+at 40 ns.
 
 .. list-table::
    :header-rows: 1
 
    * - pin
-     - period (ns), func
+     - source, functional period
      - insertion at ss_100C_1v60 (ns)
      - insertion at ff_n40C_1v95 (ns)
      - reference, ss early / late (ns)
      - reference, ff early / late (ns)
    * - ``clk_core``
-     - 11.111
+     - chip, 11.111 ns
      - 2.90 to 3.30
      - 1.05 to 1.21
      - 2.968 / 3.280
      - 1.090 / 1.205
    * - ``clk_adc0``
-     - 12.5, from the converter
+     - forwarded by converter 0, 12.5 ns
      - 0.63 to 0.66
      - 0.24 to 0.26
      - 0.619 / 0.684
      - 0.241 / 0.267
    * - ``clk_adc1``
-     - 12.5, from the converter
+     - forwarded by converter 1, 12.5 ns
      - 0.72 to 0.79
      - 0.28 to 0.31
      - 0.735 / 0.812
      - 0.282 / 0.312
    * - ``clk_reg``
-     - 40
+     - host, 40 ns
      - 0.60 to 0.61
      - 0.23 to 0.24
      - 0.578 / 0.639
@@ -230,8 +233,8 @@ Scan
 
 Shift holds ``scan_en`` and ``test_mode`` at 1 and runs every clock at 40 ns
 (25 MHz). There are nine chains, each on one clock. A chain shifts in on
-``scan_in[N]`` and out on ``scan_out[N]``, and ``scan_out`` is 0 in
-functional use.
+``scan_in[N]`` and out on ``scan_out[N]``. In functional use ``scan_in`` is
+ignored and ``scan_out`` follows the last register of its chain.
 
 .. list-table::
    :header-rows: 1
@@ -266,12 +269,93 @@ Its SDC has clocks, the port delays of ``signoff/madang_dfe.limits.toml``
 (``[[timing.port]]``) and ``constraints/madang_dfe.sdc``, drivers and loads,
 and nothing else: no exception, case analysis or derate. Inputs are driven by
 ``sky130_fd_sc_hd__buf_4``, clocks by ``sky130_fd_sc_hd__clkbuf_8``, and
-outputs drive 20 fF. Every port is constrained, and no check fails. The table
-gives the worst slack at the top in functional use.
+outputs drive 20 fF. Every port with arcs is constrained (in functional use
+``scan_en`` and ``test_mode`` have none), and no check fails at either corner
+of either mode. The table gives the worst slack at the top in functional use.
 
-PORT_TABLE
+.. list-table::
+   :header-rows: 1
 
-In shift, with 20 ns each way, the worst slack is SHIFT_FIGURES.
+   * - ports
+     - budget (ns)
+     - setup, ss
+     - hold, ss
+     - setup, ff
+     - hold, ff
+   * - ``adc0_*``, ``adc1_*`` in
+     - input 6.2 max, 1.0 min, at the pin
+     - +5.471
+     - +0.784
+     - +5.821
+     - +0.836
+   * - ``radar_*`` in
+     - input 5.0
+     - +4.044
+     - +0.619
+     - +5.202
+     - +0.186
+   * - ``anc_in_*`` in
+     - input 6.1
+     - +2.914
+     - +0.506
+     - +4.092
+     - +0.157
+   * - ``anc_out_*`` out
+     - output 6.1
+     - +3.140
+     - +0.827
+     - +4.166
+     - +0.239
+   * - ``outN_ready`` in
+     - input 4.4
+     - +1.605
+     - +0.705
+     - +4.918
+     - +0.163
+   * - ``outN_data``, ``outN_valid`` out
+     - output 4.4
+     - +4.632
+     - +0.916
+     - +5.777
+     - +0.251
+   * - ``reg_*`` in
+     - input 20
+     - +15.047
+     - +0.576
+     - +18.289
+     - +0.133
+   * - ``reg_ack``, ``reg_rdata`` out
+     - output 20
+     - +17.722
+     - +1.244
+     - +19.016
+     - +0.378
+   * - ``scan_in`` in
+     - half the chain's period
+     - +1.858
+     - +0.560
+     - +4.129
+     - +0.141
+   * - ``scan_out`` out
+     - half the chain's period
+     - +2.208
+     - +1.496
+     - +4.252
+     - +0.460
+   * - ``rst_*_n`` in
+     - half the clock's period (ours)
+     - +3.260
+     - +0.370
+     - +4.554
+     - +0.147
+
+In shift, with 20 ns each way, the worst setup slack is +10.397 ns
+(``scan_en`` at ss_100C_1v60) and the worst hold slack +0.133 ns (``reg_wdata``
+at ff_n40C_1v95).
+
+No timed path runs from a port to an SRAM pin or from an SRAM pin to a port
+(a flat timing session of r08's database, outside the checks), so the port
+figures rest on the cells' views, not on the SRAMs'.
 
 Open items
 ----------
@@ -280,13 +364,14 @@ Open items
   fill itself should stop at met4 in the flow's fill settings, so that the
   signed-off GDS and the hand-off GDS are the same.
 * The timing views carry no on-chip variation: a port's early and late arcs
-  differ by under 5 ps. On r08 the top read up to 0.10 ns more setup slack
-  than the block's own flat timing at ss_100C_1v60 on the same ports, and
-  between 0.08 ns less and 0.26 ns more hold slack. The chip should derate the
-  block's arcs as it derates its own cells.
-* SRAM timing in the views is from their typical view with 10% derate, and
-  their supply load is the assumed 12 mW each. Every figure that runs through
-  an SRAM is an estimate.
+  differ by under 5 ps. On eight ports of r08 the top read up to 0.10 ns more
+  setup slack than the block's own flat timing at ss_100C_1v60, and between
+  0.08 ns less and 0.26 ns more hold slack (``runs/r08_handoff_views.rst``).
+  The chip should derate the block's arcs as it derates its own cells.
+* The SRAMs have a typical timing view only, and their supply load is the
+  assumed 12 mW each, so the IR figures are estimates. No port arc runs
+  through an SRAM, but the block's internal timing does, and it was signed off
+  on the typical view with a 10% derate.
 * The gate window at ff_n40C_1v95 stays open (0.455 to 0.543 ns against 1.2 to
   1.8 ns, :doc:`floorplan`). It is the block's own and changes nothing at the
   pins.

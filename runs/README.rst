@@ -90,3 +90,14 @@ record beside each row gives the paths, the diagnosis and what followed.
      - not run
      - as r05
      - ``r07_capture_chains.rst``
+   * - r08
+     - ``7550f12``, whole build from a clean clone; views written again by the
+       generator of ``b27bed0``
+     - GDS, whole sign-off (OPEN), hand-off views, integration check
+     - +0.684 (sign-off)
+     - 0.000
+     - +0.140 (sign-off)
+     - as r07
+     - 0 (sign-off drc)
+     - as r05
+     - ``r08_handoff_views.rst``
