@@ -44,7 +44,7 @@ RC_fast := min
 include $(ROOT)/tools/pnr.mk
 .DEFAULT_GOAL := all
 
-.PHONY: all synth floorplan place cts grt route final gds image clock-report handoff signoff \
+.PHONY: all synth floorplan place cts grt route final gds image clock-report handoff integration signoff \
 	early check check-scripts ci model-test clean-flow FORCE
 .DELETE_ON_ERROR:
 
@@ -247,25 +247,32 @@ $(REPORTS)/clock_report_%.txt: $(RESULTS)/final.def $(ROOT)/scripts/clock_report
 
 # HAND-OFF VIEWS
 # Each timing view is written in a session with one corner loaded, from a
-# copy of the mode's SDC without set_driving_cell.
+# copy of the mode's SDC (flow/view_sdc.py) without set_driving_cell and
+# without the reset pins' exceptions. The shift views also time scan_en and
+# test_mode, which shift holds at 1, so that every port has arcs in some
+# mode. The views leave out the fill above met4, where the chip's straps
+# cross the block, and scripts/check_views.py reads every view back.
 HANDOFF_LIBS := $(foreach mode,$(MODES),$(foreach corner,slow fast,$(HANDOFF)/$(DESIGN)_$(mode)_$(CORNER_$(corner)).lib))
-
-handoff: $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).pins \
+HANDOFF_VIEWS := $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).pins \
 	$(HANDOFF)/$(DESIGN)_func.sdc $(HANDOFF)/$(DESIGN)_shift.sdc $(HANDOFF_LIBS) \
 	$(HANDOFF)/$(DESIGN)_rcmax.spef $(HANDOFF)/$(DESIGN)_rcmin.spef $(HANDOFF)/clock_report.txt
-	ls -l $(HANDOFF)
+MET5 := 72
+VIEW_TIMED_shift := --timed scan_en test_mode
 
-$(HANDOFF)/$(DESIGN).gds: $(RESULTS)/final.gds
+handoff: $(HANDOFF_VIEWS) $(SRAM_LEFS)
+	ls -l $(HANDOFF)
+	$(PYTHON) $(ROOT)/scripts/check_views.py --views $(HANDOFF) --design $(DESIGN) \
+		--plan $(ROOT)/flow/madang_dfe.pins --interface $(ROOT)/doc/interface.rst \
+		--limits $(ROOT)/signoff/$(DESIGN).limits.toml $(addprefix --sram-lef ,$(SRAM_LEFS)) \
+		| tee $(REPORTS)/7_check_views.rpt
+
+$(HANDOFF)/$(DESIGN).gds: $(RESULTS)/final.gds $(ROOT)/flow/handoff_gds.py
 	@mkdir -p $(@D)
-	cp $< $@
+	$(KLAYOUT) -zz -rd input_gds=$< -rd output_gds=$@ -rd drop_layers=$(MET5) -r $(ROOT)/flow/handoff_gds.py
 
 $(HANDOFF)/$(DESIGN).v: $(RESULTS)/final.def
 	@mkdir -p $(@D)
 	cp $(RESULTS)/6_final.v $@
-
-$(HANDOFF)/$(DESIGN).pins: $(ROOT)/flow/madang_dfe.pins
-	@mkdir -p $(@D)
-	cp $< $@
 
 $(HANDOFF)/$(DESIGN)_func.sdc: $(SDC_func)
 $(HANDOFF)/$(DESIGN)_shift.sdc: $(SDC_shift)
@@ -273,9 +280,9 @@ $(HANDOFF)/$(DESIGN)_%.sdc:
 	@mkdir -p $(@D)
 	cp $(SDC_$*) $@
 
-$(FLOW_WORK)/handoff/%.sdc: FORCE
+$(FLOW_WORK)/handoff/%.sdc: $(ROOT)/flow/view_sdc.py FORCE
 	@mkdir -p $(@D)
-	grep -v '^set_driving_cell' $(SDC_$*) > $@.new
+	$(PYTHON) $(ROOT)/flow/view_sdc.py --sdc $(SDC_$*) --output $@.new $(VIEW_TIMED_$*)
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(HANDOFF)/$(DESIGN)_%.lib: $(RESULTS)/6_final.odb $(ROOT)/flow/handoff.tcl \
@@ -288,13 +295,43 @@ $(HANDOFF)/$(DESIGN)_%.lib: $(RESULTS)/6_final.odb $(ROOT)/flow/handoff.tcl \
 		HANDOFF_SDC=$(FLOW_WORK)/handoff/$(mode).sdc > /dev/null
 	test -s $@
 
-# The functional sessions also write the abstract and the SPEF.
-$(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN)_rcmax.spef: $(HANDOFF)/$(DESIGN)_func_$(CORNER_slow).lib
+# The functional sessions also write the abstract, the pin order, the SPEF
+# and the mean clock arrival at their corner.
+$(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).pins $(HANDOFF)/$(DESIGN)_rcmax.spef: $(HANDOFF)/$(DESIGN)_func_$(CORNER_slow).lib
 $(HANDOFF)/$(DESIGN)_rcmin.spef: $(HANDOFF)/$(DESIGN)_func_$(CORNER_fast).lib
 
-$(HANDOFF)/clock_report.txt: $(REPORTS)/clock_report_slow.txt $(REPORTS)/clock_report_fast.txt
+$(HANDOFF)/clock_report.txt: $(REPORTS)/clock_report_slow.txt $(REPORTS)/clock_report_fast.txt \
+		$(HANDOFF)/$(DESIGN)_func_$(CORNER_slow).lib $(HANDOFF)/$(DESIGN)_func_$(CORNER_fast).lib
 	@mkdir -p $(@D)
-	cat $^ > $@
+	cat $(REPORTS)/clock_report_slow.txt $(REPORTS)/clock_report_fast.txt > $@.new
+	printf '\nEarly and late clock arrival at the reference register, nearest the mean, from which the port budgets count (ns)\n' >> $@.new
+	cat $(foreach corner,slow fast,$(FLOW_WORK)/objects/handoff_arrival_$(CORNER_$(corner)).txt) >> $@.new
+	mv $@.new $@
+
+# INTEGRATION CHECK
+# The abstract is placed in a top die under the chip's met5 straps, and a top
+# of the block alone is timed from its Liberty at each corner of each mode
+# with clocks, port budgets, drivers and loads only. The straps' crossings
+# with the block's pins then feed the supply check and the IR analysis, with
+# the cell loads of a full sign-off run (IR_POWER_RUN). Every part runs before
+# a failure is returned.
+INTEGRATION_WORK := $(BUILD)/integration
+
+integration: handoff $(SRAM_LEFS)
+	@mkdir -p $(INTEGRATION_WORK)
+	status=0; \
+	$(PYTHON) $(ROOT)/scripts/integration.py --tool $(OPENROAD_EXE) --views $(HANDOFF) --design $(DESIGN) \
+		--tech-lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef --cell-lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
+		--cell-liberty-dir $(CELL_LIB_DIR) --limits $(ROOT)/signoff/$(DESIGN).limits.toml \
+		--sdc func=$(SDC_func) --sdc shift=$(SDC_shift) --plan-sources $(POWER_SOURCES) \
+		--work $(INTEGRATION_WORK) | tee $(INTEGRATION_WORK)/integration.rpt || status=1; \
+	$(PYTHON) $(ROOT)/scripts/check_supply.py --def $(RESULTS)/final.def $(addprefix --lef ,$(LEFS)) \
+		--sources $(INTEGRATION_WORK)/power.toml | tee $(INTEGRATION_WORK)/supply.rpt || status=1; \
+	$(PYTHON) $(ROOT)/scripts/ir_drop.py --tool $(IR_EXE) --def $(RESULTS)/final.def $(addprefix --lef ,$(LEFS)) \
+		--sources $(INTEGRATION_WORK)/power.toml --limits $(ROOT)/signoff/$(DESIGN).limits.toml \
+		--power-report $(IR_POWER_RUN)/report.json --instances $(IR_POWER_RUN)/power/instances.tsv \
+		--corner $(IR_CORNER) --work $(INTEGRATION_WORK)/ir | tee $(INTEGRATION_WORK)/ir.rpt || status=1; \
+	exit $$status
 
 # SIGN-OFF
 # Everything from the RTL to the GDS, then the sign-off command and the

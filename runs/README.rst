@@ -91,7 +91,18 @@ record beside each row gives the paths, the diagnosis and what followed.
      - as r05
      - ``r07_capture_chains.rst``
    * - r08
-     - ``ratio`` branch, no layout
+     - ``7550f12``, whole build from a clean clone (``make signoff``, 35 min
+       32 s); views written again by the generator of ``b27bed0``
+     - GDS, whole sign-off (OPEN), own checks, hand-off views, integration check
+     - +0.684 (sign-off)
+     - 0.000
+     - +0.140 (sign-off)
+     - as r07
+     - 0 (sign-off drc)
+     - as r05
+     - ``r08_baseline_signoff.rst``, ``r08_handoff_views.rst``
+   * - a1
+     - ``c032cd5``, no layout
      - ff/ss delay ratio of cells and wire stages, from Liberty and extraction rules
      - not run
      -
