@@ -90,7 +90,7 @@ ROUTE_INPUTS := $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc $(SDC_func) $(ROOT
 	$(ROOT)/flow/route_repair.tcl $(ROOT)/flow/clock_eco.tcl $(ROOT)/flow/clock_procs.tcl \
 	$(ROOT)/scripts/clock_report.py
 FINAL_INPUTS := $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(ROOT)/flow/config.mk \
-	$(ROOT)/flow/final_cleanup.tcl
+	$(ROOT)/flow/final_cleanup.tcl $(FLOW_WORK)/tech/fill.json
 
 $(STAMPS)/%.sha256: FORCE
 	@mkdir -p $(@D)
@@ -102,7 +102,7 @@ $(STAMPS)/place.sha256: $(RESULTS)/2_floorplan.odb
 $(STAMPS)/cts.sha256: $(RESULTS)/3_place.odb
 $(STAMPS)/grt.sha256: $(RESULTS)/4_cts.odb
 $(STAMPS)/route.sha256: $(RESULTS)/5_1_grt.odb
-$(STAMPS)/final.sha256: $(RESULTS)/5_route.odb
+$(STAMPS)/final.sha256: $(RESULTS)/5_route.odb $(FLOW_WORK)/tech/fill.json
 
 # RUN-TIME VIEWS
 $(FLOW_WORK)/lib/%_slow.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib
@@ -125,6 +125,12 @@ $(FLOW_WORK)/tech/sky130hd.lyt: $(PLATFORM_DIR)/sky130hd.lyt
 	sed -e "s|<layer-map>layer_map('areaid|<layer-map>layer_map('met1.FILL : 68/28';'met2.FILL : 69/28';'met3.FILL : 70/28';'met4.FILL : 71/28';'met5.FILL : 72/28';'areaid|" \
 		$< > $@
 	grep -q "met5.FILL : 72/28" $@
+
+# The chip's met5 straps run over the block, so the fill stops at met4.
+$(FLOW_WORK)/tech/fill.json: $(PLATFORM_DIR)/fill.json
+	@mkdir -p $(@D)
+	$(PYTHON) -c 'import json, sys; rules = json.load(open(sys.argv[1])); del rules["layers"]["met5"]; \
+		json.dump(rules, open(sys.argv[2], "w"), indent=1)' $< $@
 
 # FLOORPLAN
 $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sha256 $(SRAM_LIBS)

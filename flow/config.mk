@@ -90,5 +90,9 @@ export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_repair.tcl
 # The final report skips its drop analysis, which would take each SRAM's
 # supply as cut off. Sign-off feeds the grid at the chip's met5 crossings.
 export USE_FILL = 1
+# Metal fill from a copy of the platform rules without met5, where the chip
+# runs its straps over the block. The platform sets its own rules after this
+# file, hence the override.
+override export FILL_CONFIG = $(FLOW_WORK)/tech/fill.json
 export PWR_NETS_VOLTAGES =
 export GND_NETS_VOLTAGES =
