@@ -5,54 +5,71 @@ set_propagated_clock [all_clocks]
 set branches [clock_branches]
 
 # LEAF BALANCE
-# The tree builder balances each leaf tree on its own. Each branch whose
-# registers see the clock more than balance_slack before the latest branch
-# gets delay below its gate, ahead of the top of its tree, so that the gate
-# keeps its place on the trunk. The slack keeps the latest branch, which
-# sets the insertion, where it is; the routed trees are balanced again by
-# the sign-off timer. The SRAM chains stay on the gate's output. A second
-# round takes up what the first moved.
-set balance_slack 0.20
+# The tree builder balances each leaf tree on its own, and the gates all
+# start at the same latency. The gates of the shorter trees, and the ungated
+# delay cell, are now delayed so that each branch's registers see the clock
+# within balance_slack of the latest branch, which sets the insertion and
+# stays where it is. A delay cell at a gate's clock pin drives that pin
+# alone, so it lands within a few tens of picoseconds of its aim, where one
+# ahead of a tree's top overshot by 0.25 ns. A gate is never taken past
+# gate_ceiling, so that one more cell keeps it 0.1 ns inside its window, nor
+# its SRAM chains past the latest branch, since they move with it. The routed trees are balanced again by the sign-off timer.
+set balance_slack 0.15
+set gate_ceiling 1.62                   ;# ns at ss_100C_1v60, one clkbuf_8 under 1.7
 set sram_pins [sram_clock_pins]
 for {set round 0} {$round < 2} {incr round} {
   estimate_parasitics -placement
   set means {}
   dict for {name branch} $branches {
     lassign $branch root net
-    dict set means $name [clock_latency_mean [registers_below $net]]
+    set registers [registers_below $net]
+    if { [llength $registers] > 0 } {
+      dict set means $name [clock_latency_mean $registers]
+    }
   }
-  set latest [tcl::mathfunc::max {*}[dict values $means]]
+  if { $round == 0 } {
+    set latest [tcl::mathfunc::max {*}[dict values $means]]
+  }
   dict for {name branch} $branches {
     lassign $branch root net inst
+    if { ![dict exists $means $name] } {
+      continue
+    }
     set early [expr {$latest - $balance_slack - [dict get $means $name]}]
-    utl::info FLW 767 [format "Branch %s: registers at %.3f ns on average, %.3f ns early." $name \
-      [dict get $means $name] $early]
-    if { $early > $clock_pad_tolerance } {
+    set room [expr {$gate_ceiling - [clock_latency $root]}]
+    dict for {pin place} $sram_pins {
+      lassign [split $pin /] macro_name pin_name
+      set pin_net [[[$block findInst $macro_name] findITerm $pin_name] getNet]
+      if { [regexp "^clock_macro_${name}_\\d+_clk" [$pin_net getName]] } {
+        set room [expr {min($room, $latest - [clock_latency $pin])}]
+      }
+    }
+    utl::info FLW 767 [format "Branch %s: registers at %.3f ns on average, %.3f ns early, %.3f ns of room at the gate." \
+      $name [dict get $means $name] $early $room]
+    set delay [expr {max(0.0, min($early, $room))}]
+    lassign [$inst getLocation] x y
+    if { $delay > $clock_pad_tolerance } {
+      pad_clock_pins [list $root] [expr {[clock_latency $root] + $delay}] clock_balance_${name}_$round [list $x $y] 0.12
+    }
+
+    # What the gate has no room for goes ahead of the tree's top, short by
+    # 0.1 ns for the overshoot there.
+    set rest [expr {$early - $delay - 0.1}]
+    if { $round == 0 && $rest > $clock_pad_tolerance } {
       set tops [tree_tops $net]
-      lassign [$inst getLocation] x y
-      pad_clock_pins $tops [expr {[clock_latency [lindex $tops 0]] + $early}] \
-        clock_balance_${name}_$round [list $x $y]
+      pad_clock_pins $tops [expr {[clock_latency [lindex $tops 0]] + $rest}] clock_balance_${name}_top [list $x $y]
     }
   }
 }
 
 # SRAM PADDING
-# Pins that their chain brings in early, the trees of the stream registers
-# and the leaf buffers of the read registers are padded to the registers'
-# mean.
+# Pins that their chain brings in early, and the leaf buffers of the read
+# registers, are padded to the registers' mean.
 estimate_parasitics -placement
 set target [clock_latency_mean [concat {*}[lmap {name branch} $branches { registers_below [lindex $branch 1] }]]]
 dict for {pin place} $sram_pins {
   set name "clock_sram_[string map {. _ / _} $pin]"
   pad_clock_pins [list $pin] $target $name $place
-}
-foreach net [$block getNets] {
-  if { [string match clock_macro_*_stream [$net getName]] } {
-    set tops [tree_tops $net]
-    set early [expr {$target - [clock_latency_mean [registers_below $net]]}]
-    pad_clock_pins $tops [expr {[clock_latency [lindex $tops 0]] + $early}] clock_sram_[$net getName] \
-      [centroid_of [clock_sinks $net]]
-  }
 }
 foreach inst [$block getInsts] {
   if { [string match clock_macro_*_leaf_* [$inst getName]] } {
@@ -70,6 +87,9 @@ estimate_parasitics -placement
 dict for {name branch} $branches {
   lassign $branch root net
   set latencies [lmap pin [registers_below $net] { clock_latency $pin }]
+  if { [llength $latencies] == 0 } {
+    continue
+  }
   utl::info FLW 765 [format "Branch %s: root %.3f ns, %d registers %.3f to %.3f ns." $name \
     [clock_latency $root] [llength $latencies] [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies]]
 }

@@ -95,20 +95,16 @@ proc pad_clock_pins {pins target name location {tolerance ""}} {
   }
 }
 
-# Roots of the clk_core branches: each gate's clock pin, and the ungated delay
-# cell that stands for a gate, with the net below each and its instance
+# Roots of the clk_core branches: each gate's clock pin, its copies' and the
+# ungated delay cell's, which stands for a gate, with the net below each and
+# its instance
 proc clock_branches {} {
   set block [ord::get_db_block]
   set branches {}
   foreach inst [$block getInsts] {
-    if { [regexp {u_gate_(\w+)\.u_cell$} [$inst getName] -> region]
+    if { [regexp {u_gate_(\w+)\.u_cell(_stream|_sram)?$} [$inst getName] -> region copy]
          && [string match *sdlclkp* [[$inst getMaster] getName]] } {
-      set net [[$inst findITerm GCLK] getNet]
-      set drive [$block findInst clock_drive_$region]
-      if { $drive ne "NULL" } {
-        set net [[$drive findITerm X] getNet]
-      }
-      dict set branches $region [list "[$inst getName]/CLK" $net $inst]
+      dict set branches $region$copy [list "[$inst getName]/CLK" [[$inst findITerm GCLK] getNet] $inst]
     }
   }
   set delay [$block findInst clock_ungated_delay]

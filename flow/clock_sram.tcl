@@ -69,7 +69,7 @@ proc unhook_registers {net} {
 # registers came 0.5 ns after the pin and set the insertion.
 set branches [clock_branches]
 foreach net [$block getNets] {
-  if { ![regexp {^clock_macro_([a-z0-9]+)_\d+_clk\d$} [$net getName] -> region] } {
+  if { ![regexp {^clock_macro_([a-z0-9]+(?:_sram)?)_\d+_clk\d$} [$net getName] -> region] } {
     continue
   }
   set sram {}

@@ -7,15 +7,14 @@ set dbu [$block getDbUnitsPerMicron]
 set trunk_master sky130_fd_sc_hd__clkbuf_16
 set tap_master sky130_fd_sc_hd__clkbuf_8
 set ungated_master sky130_fd_sc_hd__clkbuf_16
-set gate_delay_master sky130_fd_sc_hd__clkdlybuf4s15_1
+set ungated_root_master sky130_fd_sc_hd__clkbuf_8
 set trunk_pitch 400.0
 
-set drive_master sky130_fd_sc_hd__clkbuf_16
-
-# The gates sit low in their 1.2 to 1.8 ns window, at least 0.1 ns inside
-# it, so that the leaf trees keep the insertion under 3.3 ns. Extracted
-# wires read a gate up to 0.04 ns earlier than this placement estimate.
-set gate_latency 1.35                   ;# ns at ss_100C_1v60
+# Every gate starts low in its 1.2 to 1.8 ns window, at least 0.1 ns inside
+# it, so that the longest leaf tree keeps the insertion under 3.3 ns. The
+# hook after the tree delays the gates of shorter trees. Extracted wires
+# read a gate 0.02 to 0.05 ns later than this placement estimate.
+set gate_latency 1.33                   ;# ns at ss_100C_1v60
 
 proc new_cell {master name x y input output} {
   set block [ord::get_db_block]
@@ -40,7 +39,6 @@ set core [$block getCoreArea]
 # Each gate moves to the centroid of its own sinks: the registers behind it
 # and the clock pins of its SRAMs.
 set branches {}
-set stream_nets {}
 foreach iterm [$root getITerms] {
   set inst [$iterm getInst]
   if { ![string match *sdlclkp* [[$inst getMaster] getName]] } {
@@ -52,8 +50,8 @@ foreach iterm [$root getITerms] {
   set gated [[$inst findITerm GCLK] getNet]
 
   # The output stream registers stand at the east edge, about 1 mm from the
-  # rest of their channel. They leave the gated net for a chain of their
-  # own, and the gate moves to the centroid of what stays.
+  # rest of their channel. They leave the gated net for a copy of the gate,
+  # and the gate moves to the centroid of what stays.
   set stream_net NULL
   foreach iterm [clock_sinks $gated] {
     set register [$iterm getInst]
@@ -71,29 +69,54 @@ foreach iterm [$root getITerms] {
   $inst setPlacementStatus PLACED
   dict set branches $region [list $inst CLK $gated $x $y]
 
-  # The gate drives a clock buffer beside it for its tree, and the hook
-  # after the tree adds one for the chains. Loaded with ten chains and the
-  # tree directly, the calibration gate took 0.6 ns and passed on 0.4 ns of
-  # slew.
-  set gate_net [odb::dbNet_create $block "clock_gate_$region"]
-  $gate_net setSigType CLOCK
-  [$inst findITerm GCLK] disconnect
-  [$inst findITerm GCLK] connect $gate_net
-  new_cell $drive_master clock_drive_$region $x $y $gate_net $gated
+  # The gate drives the root of its tree and one clock buffer beside it for
+  # the chains, which the hook after the tree adds. Loaded with ten chains
+  # and the tree directly, the calibration gate took 0.6 ns and passed on
+  # 0.4 ns of slew.
 
-  # The stream registers' chain runs from the gate to their centroid, and
-  # the tree builder builds their own small tree below a buffer at its end.
-  # An inverter there would be copied to each load before the tree is built.
+  # A copy of the gate stands among the stream registers, with a tap of its
+  # own from the trunk, and drives their tree. Fed by a chain from the gate
+  # instead, they saw the clock 0.7 ns after the rest of their channel.
   if { $stream_net ne "NULL" } {
-    set registers [lmap iterm [clock_sinks $stream_net] {
-      lassign [$iterm getAvgXY] found register_x register_y
-      list $iterm $register_x $register_y
-    }]
-    lassign [chain_to_registers [list $x $y] $registers] count points
-    set chain_end [place_chain clock_macro_${region}_stream_chain $points $count [chain_source $region $inst] ""]
-    lassign [lindex $points end] end_x end_y
-    new_cell $drive_master clock_macro_${region}_stream_root $end_x $end_y $chain_end $stream_net
-    lappend stream_nets [$stream_net getName]
+    lassign [centroid_of [clock_sinks $stream_net]] stream_x stream_y
+    set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_stream"]
+    $copy setLocation $stream_x $stream_y
+    $copy setPlacementStatus PLACED
+    foreach pin {GATE SCE} {
+      [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+    }
+    [$copy findITerm GCLK] connect $stream_net
+    dict set branches ${region}_stream [list $copy CLK $stream_net $stream_x $stream_y]
+  }
+
+  # The calibration SRAMs lie in the west third of the die, 1 to 1.6 mm
+  # from their gate. Where a gate's SRAM clock pins are that far, a copy of
+  # the gate at their centroid, with a tap of its own, feeds their chains.
+  # Chained from the gate itself, the capture pins came 0.2 ns after every
+  # register.
+  set srams {}
+  foreach iterm [clock_sinks $gated] {
+    if { [[[$iterm getInst] getMaster] isBlock] } {
+      lappend srams $iterm
+    }
+  }
+  set pin_region $region
+  if { [llength $srams] > 0 } {
+    lassign [centroid_of $srams] sram_x sram_y
+    lassign [$inst getLocation] gate_x gate_y
+    if { abs($sram_x - $gate_x) + abs($sram_y - $gate_y) > round(1000.0 * $dbu) } {
+      set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_sram"]
+      $copy setLocation $sram_x $sram_y
+      $copy setPlacementStatus PLACED
+      foreach pin {GATE SCE} {
+        [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+      }
+      set copy_net [odb::dbNet_create $block "clock_gate_${region}_sram"]
+      $copy_net setSigType CLOCK
+      [$copy findITerm GCLK] connect $copy_net
+      dict set branches ${region}_sram [list $copy CLK $copy_net $sram_x $sram_y]
+      set pin_region ${region}_sram
+    }
   }
 
   # The SRAM clock pins leave the gated net before the tree is built, so
@@ -108,7 +131,7 @@ foreach iterm [$root getITerms] {
       continue
     }
     set pin [[$iterm getMTerm] getName]
-    set pin_net [odb::dbNet_create $block "clock_macro_${region}_[$macro getId]_$pin"]
+    set pin_net [odb::dbNet_create $block "clock_macro_${pin_region}_[$macro getId]_$pin"]
     $pin_net setSigType CLOCK
     $iterm disconnect
     $iterm connect $pin_net
@@ -132,13 +155,14 @@ foreach iterm [$root getITerms] {
     $clock_pin connect [lindex $choice 0]
   }
 }
-if { [lsort [dict keys $branches]] ne {cal ch0 ch1} } {
+if { [lsort [lsearch -all -inline -regexp -not [dict keys $branches] {_(stream|sram)$}]] ne {cal ch0 ch1} } {
   utl::error FLW 763 "Expected the gates ch0, ch1 and cal on clk_core, found [dict keys $branches]."
 }
 
 # UNGATED TAP
 # Every other sink of clk_core moves to the net of one buffer at their
-# centroid. A delay cell ahead of it stands in for a gate's delay.
+# centroid. A buffer ahead of it stands where a gate would, and the hook
+# after the tree delays it, as it does the gates of shorter trees.
 set ungated_sinks {}
 foreach iterm [$root getITerms] {
   if { ![string match *sdlclkp* [[[$iterm getInst] getMaster] getName]] } {
@@ -155,13 +179,12 @@ foreach iterm $ungated_sinks {
 set ungated_input [odb::dbNet_create $block clk_core_ungated_tap]
 $ungated_input setSigType CLOCK
 set buffer [new_cell $ungated_master clock_ungated_buffer $x $y $ungated_input $ungated]
-set delay [new_cell $gate_delay_master clock_ungated_delay $x $y "" $ungated_input]
+set delay [new_cell $ungated_root_master clock_ungated_delay $x $y "" $ungated_input]
 dict set branches ungated [list $delay A $ungated $x $y]
 
 # TRUNK
 # Buffers run from the port down the central channel to the lowest tap,
-# one every trunk_pitch. Each branch taps the trunk at the buffer nearest
-# its own height.
+# one every trunk_pitch.
 set lowest [tcl::mathfunc::min {*}[lmap {name branch} $branches { lindex $branch 4 }]]
 set y [expr {[$core yMax] - round(5.0 * $dbu)}]
 set pitch [expr {round($trunk_pitch * $dbu)}]
@@ -180,21 +203,45 @@ while { 1 } {
   set y [expr {max($y - $pitch, $lowest)}]
 }
 
+# Each branch taps the node nearest its height. A gate copy over 1 mm off
+# the trunk taps the node from which the clock reaches it first instead, at
+# about 0.3 ns a trunk stage and 0.5 ps/um on the way out: one 1.4 mm east
+# took 1.72 ns from the node nearest its height, a stage lower than the best.
+set tap_x [expr {$trunk_x + round(6.0 * $dbu)}]
+set far [expr {round(1000.0 * $dbu)}]
 dict for {name branch} $branches {
   lassign $branch inst pin gated x y
-  set nearest [lindex [lsort -integer -index 1 [lmap node $nodes { list $node [expr {abs([lindex $node 0] - $y)}] }]] 0 0]
-  lassign $nearest node_y node_net
-  set tap_net [odb::dbNet_create $block clock_tap_${name}_net]
-  $tap_net setSigType CLOCK
-  new_cell $tap_master clock_tap_$name [expr {$trunk_x + round(6.0 * $dbu)}] $node_y $node_net $tap_net
+  set best {}
+  foreach node $nodes index [lsearch -all $nodes *] {
+    set way [expr {abs($x - $tap_x) + abs($y - [lindex $node 0])}]
+    set cost [expr {abs($x - $tap_x) > $far ? 0.3 * $index + 0.0005 * $way / $dbu : abs($y - [lindex $node 0])}]
+    lappend best [list $node $cost]
+  }
+  lassign [lindex [lsort -real -index 1 $best] 0 0] node_y node_net
+
+  # A gate far off the trunk takes its tap as a chain along the tap's
+  # height, whose first buffer stands at the trunk. The chain's cells keep
+  # their places, since an inverter on a clock net is otherwise copied to
+  # its load before the tree is built.
+  set distance [expr {abs($x - $tap_x) + abs($y - $node_y)}]
+  if { $distance > $far } {
+    set points [list [list $tap_x $node_y] [list $x $node_y] [list $x $y]]
+    set count [expr {1 + 2 * max(1, int(round($distance / (2 * $::clock_chain_pitch * $dbu))))}]
+    set tap_net [place_chain clock_tap_${name}_chain $points $count $node_net ""]
+    set_dont_touch [get_cells clock_tap_${name}_chain_*]
+  } else {
+    set tap_net [odb::dbNet_create $block clock_tap_${name}_net]
+    $tap_net setSigType CLOCK
+    new_cell $tap_master clock_tap_$name $tap_x $node_y $node_net $tap_net
+  }
   [$inst findITerm $pin] connect $tap_net
 }
 detailed_placement
 
 # GATE LATENCY
 # Delay cells beside each gate, and beside the ungated delay cell, bring the
-# clock there to within one clkbuf_8 of gate_latency at the slow corner. A
-# smaller tap then closes the rest in steps of 0.02 to 0.08 ns, and where
+# clock there to within 0.12 ns of gate_latency at the slow corner. Of
+# the tap sizes that reach it, the one that reaches it first stays, and where
 # none does, the tap stays a clkbuf_8 and one more delay cell goes in. A
 # weak tap slows the gate as well through its slew (clkbuf_2 in place of
 # clkbuf_4 put the cal registers 0.11 ns later), so clkbuf_1 is left out.
@@ -249,15 +296,23 @@ dict for {name branch} $branches {
   }
   lassign $branch inst pin gated x y
   set gate_pin "[$inst getName]/$pin"
-  pad_clock_pins [list $gate_pin] $gate_latency clock_pad_$name [list $x $y] 0.25
+  if { [$block findInst clock_tap_$name] eq "NULL" } {
+    pad_clock_pins [list $gate_pin] $gate_latency clock_pad_$name [list $x $y] 0.0
+    continue
+  }
+  pad_clock_pins [list $gate_pin] $gate_latency clock_pad_$name [list $x $y] 0.12
+  set choices {}
   foreach master $tap_masters {
     replace_cell clock_tap_$name $master
     estimate_parasitics -placement
-    if { [clock_latency $gate_pin] >= $gate_latency } {
-      break
+    set latency [clock_latency $gate_pin]
+    if { $latency >= $gate_latency } {
+      lappend choices [list $master $latency]
     }
   }
-  if { [clock_latency $gate_pin] < $gate_latency } {
+  if { [llength $choices] > 0 } {
+    replace_cell clock_tap_$name [lindex [lsort -real -index 1 $choices] 0 0]
+  } else {
     replace_cell clock_tap_$name [lindex $tap_masters 0]
     pad_clock_pins [list $gate_pin] $gate_latency clock_pad_${name}_last [list $x $y] 0.0
   }
@@ -266,7 +321,8 @@ detailed_placement
 estimate_parasitics -placement
 dict for {name branch} $branches {
   lassign $branch inst pin
-  set tap [[[$block findInst clock_tap_$name] getMaster] getName]
+  set tap [$block findInst clock_tap_$name]
+  set tap [expr {$tap eq "NULL" ? "chain" : [[$tap getMaster] getName]}]
   utl::info FLW 764 [format "Branch %s: %.3f ns at %s/%s, tap %s." $name [clock_latency "[$inst getName]/$pin"] \
     [$inst getName] $pin $tap]
 }
@@ -275,7 +331,13 @@ dict for {name branch} $branches {
 # The tree builder builds below the gates and the ungated buffer only, and
 # the whole trees of the other clocks. The trunk stays as it is. A slew of
 # 0.2 ns at the slow corner keeps the clock pins under 150 ps at typical.
-set leaf_nets [concat [lmap {name branch} $branches { [lindex $branch 2] getName }] $stream_nets]
+set leaf_nets {}
+dict for {name branch} $branches {
+  set net [lindex $branch 2]
+  if { [llength [clock_sinks $net]] > 0 } {
+    lappend leaf_nets [$net getName]
+  }
+}
 foreach clock {clk_adc0 clk_adc1 clk_reg} {
   lappend leaf_nets [[[$block findBTerm $clock] getNet] getName]
 }

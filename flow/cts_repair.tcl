@@ -5,7 +5,7 @@ source [file join [file dirname [info script]] clock_balance.tcl]
 # The trunk, the gates and the SRAM chains keep their size and place through
 # later repair. The balance cells stay free, since a later balance puts its
 # own cells ahead of them.
-set_dont_touch [get_cells {clock_trunk_* clock_tap_* clock_pad_* clock_ungated_* clock_drive_* clock_macro_* u_clkctl.u_gate_*.u_cell}]
+set_dont_touch [get_cells {clock_trunk_* clock_tap_* clock_pad_* clock_ungated_* clock_drive_* clock_macro_* u_clkctl.u_gate_*.u_cell u_clkctl.u_gate_*.u_cell_*}]
 
 # SLEW AND LOAD
 # Case analysis holds scan_en and test_mode constant in both modes, so repair

@@ -246,18 +246,20 @@ def main():
     report.row("clock sinks without a rising clk_core edge", str(len(unmeasured)), "none", not unmeasured)
 
     # GATES
+    # A regional gate may have copies near distant registers, each held to
+    # the same window.
     for gate in GATES:
-        found = [(instance, value) for instance, value in gates.items() if gate_region(instance) == gate]
-        if len(found) != 1:
+        found = sorted((instance, value) for instance, value in gates.items() if gate_region(instance) == gate)
+        if not found:
             report.row(f"{gate} clock pin (ns)", "missing", "one gate", False)
-            continue
-        value = found[0][1]
-        report.row(f"{gate} clock pin (ns)", f"{value:.3f}", f"{GATE_WINDOW[0]} to {GATE_WINDOW[1]}",
-                   GATE_WINDOW[0] <= value <= GATE_WINDOW[1], args.open_window)
-        if not args.fast:
-            report.row(f"  plan: {gate} clock pin (ns)", f"{value:.3f}",
-                       f"{PLAN_GATE_WINDOW[0]} to {PLAN_GATE_WINDOW[1]}",
-                       PLAN_GATE_WINDOW[0] <= value <= PLAN_GATE_WINDOW[1])
+        for instance, value in found:
+            name = gate + instance.split(f"{gate}.u_cell", 1)[-1]
+            report.row(f"{name} clock pin (ns)", f"{value:.3f}", f"{GATE_WINDOW[0]} to {GATE_WINDOW[1]}",
+                       GATE_WINDOW[0] <= value <= GATE_WINDOW[1], args.open_window)
+            if not args.fast:
+                report.row(f"  plan: {name} clock pin (ns)", f"{value:.3f}",
+                           f"{PLAN_GATE_WINDOW[0]} to {PLAN_GATE_WINDOW[1]}",
+                           PLAN_GATE_WINDOW[0] <= value <= PLAN_GATE_WINDOW[1])
 
     # INSERTION AND SKEW
     core = [sink for sink in sinks if sink[0] == "clk_core"]
