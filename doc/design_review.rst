@@ -91,7 +91,8 @@ their ``+test`` argument (``tb/README.rst``).
      - The SRAM supply pins are also block supply pins, fed by the chip's met5.
      - ``scripts/check_supply.py`` and the own IR analysis on the routed
        layout; sign-off ``grid``, ``macros``, ``ir`` and ``lvs`` cannot judge
-       rings joined only by the chip's met5 and stand pending (run r04)
+       rings joined only by the chip's met5, also with ``[power]`` sources on
+       every ring bar, and stand pending (runs r04, r08, r13)
    * - R11
      - With the edge strips blocked, ``dout0`` could not meet its 27.56 fF limit.
      - high
@@ -101,10 +102,12 @@ their ``+test`` argument (``tb/README.rst``).
      - The 1.2 to 1.8 ns gate window cannot hold at the fast corner, since every
        buffer in the kit is at least twice as fast there.
      - high
-     - None in the layout. The gates are placed at 1.65 ns at the slow corner,
-       and the fast-corner miss stays open with its figure.
-     - ``scripts/clock_report.py`` at both corners (run r05); the fast-corner
-       miss stands pending
+     - None in the layout. The gates sit 0.1 ns or more inside the window at
+       the slow corner, and the fast-corner miss stays open with its figure
+       after three attempts of different kind.
+     - ``scripts/clock_report.py`` at both corners; the attempts r07
+       (buffers), r10 (``clkinv_16`` pairs) and r11 (mostly wire) reached 0.455,
+       0.662 and 0.645 ns at ff; the miss stands pending
    * - R13
      - End macros touched the west and east core edges, blocking their pins.
      - medium

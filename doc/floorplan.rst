@@ -91,38 +91,115 @@ specification gives that limit to this block alone. Where the chip's own met5
 drop is added at integration, the chip must budget it on top of what this block
 uses (see :doc:`integration`).
 
-Clock latency budget
---------------------
+Clock tree
+----------
+
+The ``clk_core`` port sits on the north edge over the central channel. A
+trunk of ``clkbuf_16`` runs south from it down the channel, one every 400 um,
+and each regional gate takes a tap at the trunk buffer nearest its height.
+The tree builder builds only the trees below the gates, their copies and the
+ungated tap, and the trunk, the taps and the chains are placed by
+``flow/clock_trunk.tcl`` and ``flow/clock_sram.tcl``. The targets at
+ss_100C_1v60 are these:
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - limit
-     - plan at ss_100C_1v60
+     - plan
    * - port to each gate's clock pin
      - 1.2 to 1.8 ns
-     - 1.65 ns; built at 1.245 to 1.441 ns (r07)
+     - 1.3 to 1.7 ns, 0.1 ns inside the window
    * - port to every flop and SRAM clock pin
      - 3.5 ns
-     - 3.0 ns
+     - 3.3 ns
    * - skew over all of those
      - 0.6 ns
-     - 0.4 ns
+     - 0.5 ns
+   * - clock-pin slew at tt_025C_1v80
+     - 150 ps
+     - 125 ps
    * - clk_core flops behind the three gates
      - 85%
      - 86.0% at ``TAPS = 4``
 
-A gate at 1.65 ns leaves 1.35 ns for its leaf tree, so the leaves sit at about
-3.0 ns. The built trunk places the gates earlier, at a 1.24 ns target with
-sized tap buffers, because the SRAM capture registers need chains of their own
-below the calibration gate and the whole tree must stay under 3.5 ns. The ungated tap is padded to the same latency. At the fast corner every
-clock buffer and delay cell of the kit is at most 0.47 times as slow as at the
-slow corner (``clkbuf_8`` at 0.1 ns input slew into 31 fF: 0.274 ns against
-0.118 ns), and wire delay cannot make up the difference within the slew limits,
-so 1.65 ns becomes about 0.75 ns. No clock network in this kit can hold the 1.2 to
-1.8 ns window at both corners, and the fast-corner figure stays open with this
-derivation.
+Derivation
+~~~~~~~~~~
+
+The stage delays below are the slow corner's, from routed and extracted
+layouts (r08, r09) and the placement estimates of the tree step.
+
+* Trunk: a ``clkbuf_16`` stage driving 400 um takes 0.25 to 0.33 ns, and a
+  ``clkbuf_8`` tap 0.26 ns, so the clock reaches a gate near the trunk after
+  three or four stages in 1.0 to 1.2 ns. Delay cells and the tap's size bring
+  every gate to the 1.33 ns target of the tree step, which reads 0.02 to
+  0.05 ns earlier than extraction.
+* Gate: the ``sdlclkp_4`` drives the root of its tree and one ``clkbuf_16`` for
+  its SRAM chains, 0.33 to 0.36 ns. Loaded with ten chains and the tree, it
+  took 0.6 ns and passed on 0.4 ns of slew (r08).
+* Leaf trees: the tree builder needs four levels for about 2,000 registers
+  over 1.3 x 0.7 mm, 1.0 to 1.3 ns at a 0.2 ns slew aim, which keeps the
+  clock pins near 125 ps at tt. One far group deepens a whole tree: with the
+  298 output stream registers of a channel at the east edge, 1 mm from the
+  rest, the channel trees took seven levels and 1.36 to 1.39 ns (r08).
+* Gate copies: the stream registers get a copy of their channel's gate at
+  their centroid, and the calibration SRAMs, 1.0 to 1.6 mm west of their
+  gate, one at the centroid of their clock pins. A copy takes its own tap as
+  a chain of clock inverters (0.4 ps/um against 0.6 for ``clkbuf_16``) from the
+  trunk buffer that reaches it first, and stays inside the gate window like
+  the gate. Chained from the gate itself, the stream registers came 0.7 ns
+  after the rest of their channel and the capture pins 0.2 ns after every
+  register (r09).
+* SRAM chains: a ``clkbuf_16`` beside the gate, then pairs of ``clkinv_16`` every
+  700 um, 0.17 to 0.24 ns a stage. The read registers of each SRAM hang on
+  ``clkbuf_16`` leaves of at most 16, grouped by halving their box.
+* Balance: after the trees, the gate of each shorter tree, and the buffer
+  that stands for a gate on the ungated tap, is delayed at its clock pin to
+  within 0.15 ns of the latest branch, never past 1.62 ns and never taking
+  its SRAM chains past the latest branch; the rest goes ahead of the tree's
+  top. SRAM pins and read leaves are padded to the registers' mean. After
+  routing, the sign-off timer gives each pin more than 0.3 ns ahead of the
+  latest a delay cell ahead of its leaf.
+
+The sum is 1.33 to 1.45 ns to a gate, 0.35 ns through it and 1.0 to 1.3 ns
+of tree, about 2.9 to 3.1 ns for the latest register. Built and extracted
+(r12, commit ``f73beee``), the figures at ss_100C_1v60 are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - built
+   * - gates ch0, ch1, cal
+     - 1.354, 1.412, 1.672 ns
+   * - gate copies: ch0 stream, ch1 stream, cal SRAMs
+     - 1.616, 1.481, 1.357 ns
+   * - registers behind the gates, ungated registers, SRAM clock pins
+     - 2.666 to 3.106, 3.071 to 3.136, 2.737 to 3.035 ns
+   * - insertion, skew
+     - 3.136, 0.470 ns
+   * - clock-pin slew at tt_025C_1v80
+     - 122.4 ps
+
+The skew keeps only 0.03 ns against its aim: the ch0 stream registers came
+out at least 0.07 ns earlier after the route-stage pads than in the measurement that
+planned them.
+
+Fast corner
+~~~~~~~~~~~
+
+Every limit in the table is also judged at ff_n40C_1v95, and there the gate
+window cannot hold. The fast-to-slow delay ratio of every cell of the kit
+that can drive a clock is at most 0.42 (``clkinv_16``), and of extracted
+wire at most 0.52 (runs a1, ``runs/gate_window_analysis.rst``), so a gate at
+1.7 ns at the slow corner sees the clock at about 0.75 ns at the fast one,
+and 1.2 ns at the fast corner would need about 3 ns at the slow one, past
+the insertion limit. Three attempts of different kind were built and
+measured: the buffered trunk (r07, 0.455 ns at ff), a path of ``clkinv_16``
+pairs (r10, 0.662 ns) and stages of mostly wire (r11, 0.645 ns); the last two
+also broke the 3.5 ns insertion limit at the slow corner. The fast-corner
+window stays open (``signoff/pending``) with these figures.
 
 Timing budgets
 --------------
@@ -144,7 +221,7 @@ and 0.33 ns setup uncertainty.
      - 11.111 - 5.0 - 0.33 = 5.78 ns
      - register within 100 um of the pins
    * - strobe register to gate enables
-     - one cycle less the 1.35 ns by which the gate's clock leads the leaves
+     - one cycle less the 1.4 to 1.8 ns by which the gate's clock leads the leaves (r12)
      - three logic levels at most
    * - ``anc_in_*`` to stage 1, stage 2 to ``anc_out_*``
      - 11.111 - 6.1 - 0.33 = 4.68 ns

@@ -111,3 +111,43 @@ record beside each row gives the paths, the diagnosis and what followed.
      -
      - 63 single-input cells
      - ``gate_window_analysis.rst``
+   * - r09
+     - working state before ``08d4f18`` (gates at 1.35 ns, stream registers on a chain)
+     - GDS, clock report at both corners
+     - +0.601 (flow)
+     - 0.000
+     - +0.097 (flow)
+     - none
+     - not run
+     - as r08
+     - ``r09_stream_chain.rst``
+   * - r10
+     - ``08d4f18`` trial section on r09's scripts, ``GATE_WINDOW_TRIAL=cells``
+     - detailed route, clock report at both corners
+     - not judged
+     -
+     -
+     - none
+     - not run
+     - as r08
+     - ``r10_gate_window_cells.rst``
+   * - r11
+     - as r10, ``GATE_WINDOW_TRIAL=wire``
+     - detailed route, clock report at both corners
+     - not judged
+     -
+     -
+     - none
+     - not run
+     - as r08
+     - ``r11_gate_window_wire.rst``
+   * - r12
+     - ``f73beee`` (gate copies, gate-pin balance, fill to met4)
+     - GDS, 16 sign-off checks (``--only``), clock report at both corners
+     - +0.617 (sign-off); +0.454 (flow)
+     - 0.000
+     - +0.113 (sign-off)
+     - none
+     - not run
+     - 513,910 um2 of cells
+     - ``r12_gate_copies.rst``
