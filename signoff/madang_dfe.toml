@@ -8,9 +8,11 @@ gds = "build/madang_dfe/flow/results/final.gds"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/madang_dfe/flow/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef"   # run-time copy with the input pins' antenna gate area
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/madang_dfe/flow/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef"   # run-time copy with the input pins' antenna gate area
 
 # MODES
 [[mode]]
