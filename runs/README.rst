@@ -151,3 +151,13 @@ record beside each row gives the paths, the diagnosis and what followed.
      - not run
      - 513,910 um2 of cells
      - ``r12_gate_copies.rst``
+   * - r13
+     - ``68c73df``, whole build from a clean clone (``make signoff``, 39 min 9 s), then ``make handoff integration``
+     - GDS, whole sign-off (OPEN on the four ``tool:`` rows), own checks, views, integration check
+     - +0.617 (sign-off)
+     - 0.000
+     - +0.113 (sign-off)
+     - none
+     - 0 (sign-off drc)
+     - 48,773 placed, 513,912 um2 of cells
+     - ``r13_closure_signoff.rst``
