@@ -6,13 +6,12 @@ met1 to met4, with seven SRAMs inside it and four clocks. These notes are for
 the chip team that places it. The ports and the register map are in
 :doc:`interface`, and the floorplan and its budgets in :doc:`floorplan`.
 
-Unless a line says otherwise, the figures come from run r08 of commit
-``7550f12``. The views that r08 wrote itself, with that commit's generator,
-fail the read-back (``runs/r08_handoff_views.rst``). We wrote the views again
-from r08's final database with this version of ``make handoff``, which reads
-them back, and ran ``make integration`` on them. Figures that rest on the
-SRAMs' views are marked as estimates, because those views are typical only
-(timing) or assumed (12 mW each for the supply).
+Unless a line says otherwise, the figures come from run r13: ``make signoff``,
+then ``make handoff integration``, on a clean clone of commit ``68c73df``
+(``runs/r13_closure_signoff.rst``). Figures that rest on the SRAMs' views are
+marked as estimates, because those views are typical only (timing) or assumed
+(12 mW each for the supply). The views of the earlier generator failed the
+read-back (r08, ``runs/r08_handoff_views.rst``).
 
 Views
 -----
@@ -68,11 +67,10 @@ the reset pins, so that the views carry their recovery and removal arcs, and
 the shift copy leaves ``scan_en`` and ``test_mode`` free, so that they get arcs
 too. In the functional views those two are held at 0 and have no arcs.
 
-The flow's metal fill reaches met5 (215,493 shapes in r08's final database).
-The views leave out every shape above met4, so the hand-off GDS differs from
-``final.gds`` by that fill alone. Views written with the fill obstruct met5 over
-the whole block, and the chip's grid cannot then be built over it (r08's views
-from commit ``7550f12``, ``runs/r08_handoff_views.rst``).
+The block draws nothing on met5, fill included: the flow's metal fill stops at
+met4 (``d2fdec5``), and the views leave out any shape above met4 as a guard
+(none in r13). Views written with met5 fill, as r08's were, obstruct met5 over
+the whole block, and the chip's grid cannot then be built over it.
 
 Outline and pins
 ----------------
@@ -129,13 +127,13 @@ strap of its rail, and the drop below was computed for this one.
    * - pieces fed
      - all eight on each rail
    * - static drop inside the block, fed at those points (estimate)
-     - 7.9 mV on VGND and 6.9 mV on VPWR, both at an SRAM supply pin; 0.47 and
-       0.41 mV at the worst standard cell
+     - 7.905 mV on VGND and 6.931 mV on VPWR, both at an SRAM supply pin; 0.437
+       and 0.508 mV at the worst standard cell
    * - limit for the block's own drop
      - 54 mV a rail (3% of 1.80 V)
 
 The drop is the block's own, from the met5 crossings down, at tt_025C_1v80
-with the cell power of r08's sign-off run (55.2 mW) and the assumed 12 mW in
+with the cell power of r13's sign-off run (55.7 mW) and the assumed 12 mW in
 each SRAM. The chip's drop to its met5 straps adds to it and must be budgeted
 at the chip.
 
@@ -160,33 +158,35 @@ at 40 ns.
      - reference, ff early / late (ns)
    * - ``clk_core``
      - chip, 11.111 ns
-     - 2.90 to 3.30
-     - 1.05 to 1.21
-     - 2.968 / 3.280
-     - 1.090 / 1.205
+     - 2.52 to 3.00
+     - 0.94 to 1.12
+     - 2.669 / 2.950
+     - 0.994 / 1.099
    * - ``clk_adc0``
      - forwarded by converter 0, 12.5 ns
-     - 0.63 to 0.66
-     - 0.24 to 0.26
-     - 0.619 / 0.684
-     - 0.241 / 0.267
+     - 0.71 to 0.75
+     - 0.27 to 0.30
+     - 0.701 / 0.775
+     - 0.279 / 0.309
    * - ``clk_adc1``
      - forwarded by converter 1, 12.5 ns
-     - 0.72 to 0.79
-     - 0.28 to 0.31
-     - 0.735 / 0.812
-     - 0.282 / 0.312
+     - 0.78 to 0.88
+     - 0.30 to 0.34
+     - 0.812 / 0.898
+     - 0.310 / 0.343
    * - ``clk_reg``
      - host, 40 ns
-     - 0.60 to 0.61
-     - 0.23 to 0.24
-     - 0.578 / 0.639
-     - 0.225 / 0.249
+     - 0.56 to 0.57
+     - 0.22 to 0.22
+     - 0.538 / 0.595
+     - 0.210 / 0.232
 
 The block's clock report, on the routed database with a ``clkbuf_8`` at each
-clock pin, gives ``clk_core`` an insertion of 3.420 ns and a skew of 0.436 ns
-over every register and SRAM clock pin at ss_100C_1v60, and 1.259 ns and
-0.170 ns at ff_n40C_1v95. The chip's registers that talk to the block through
+clock pin, gives ``clk_core`` an insertion of 3.136 ns and a skew of 0.470 ns
+over every register and SRAM clock pin at ss_100C_1v60, and 1.175 ns and
+0.168 ns at ff_n40C_1v95. Six clock gates take ``clk_core``: the three regional
+gates, a copy of each channel gate at its output stream registers and a copy
+of the calibration gate at its SRAMs (:doc:`floorplan`). The chip's registers that talk to the block through
 budgeted ports should be clocked at the reference arrival.
 
 Resets
@@ -241,7 +241,7 @@ ignored and ``scan_out`` follows the last register of its chain.
 
    * - chains
      - clock
-     - flops (r08 placement)
+     - flops (r13)
    * - 0 to 5
      - ``clk_core``
      - 1,152 each, 1,151 on chain 5
@@ -284,73 +284,73 @@ of either mode. The table gives the worst slack at the top in functional use.
      - hold, ff
    * - ``adc0_*``, ``adc1_*`` in
      - input 6.2 max, 1.0 min, at the pin
-     - +5.471
-     - +0.784
-     - +5.821
-     - +0.836
+     - +5.530
+     - +0.591
+     - +5.855
+     - +0.792
    * - ``radar_*`` in
      - input 5.0
-     - +4.044
-     - +0.619
-     - +5.202
-     - +0.186
+     - +3.592
+     - +0.765
+     - +5.107
+     - +0.234
    * - ``anc_in_*`` in
      - input 6.1
-     - +2.914
-     - +0.506
-     - +4.092
-     - +0.157
+     - +2.602
+     - +0.539
+     - +4.035
+     - +0.179
    * - ``anc_out_*`` out
      - output 6.1
-     - +3.140
-     - +0.827
-     - +4.166
-     - +0.239
+     - +3.094
+     - +0.936
+     - +4.147
+     - +0.269
    * - ``outN_ready`` in
      - input 4.4
-     - +1.605
-     - +0.705
-     - +4.918
-     - +0.163
+     - +1.679
+     - +0.660
+     - +5.003
+     - +0.149
    * - ``outN_data``, ``outN_valid`` out
      - output 4.4
-     - +4.632
-     - +0.916
-     - +5.777
-     - +0.251
+     - +4.626
+     - +0.835
+     - +5.786
+     - +0.223
    * - ``reg_*`` in
      - input 20
-     - +15.047
-     - +0.576
-     - +18.289
-     - +0.133
+     - +15.218
+     - +0.568
+     - +18.348
+     - +0.130
    * - ``reg_ack``, ``reg_rdata`` out
      - output 20
-     - +17.722
-     - +1.244
-     - +19.016
-     - +0.378
+     - +17.723
+     - +1.232
+     - +19.017
+     - +0.374
    * - ``scan_in`` in
      - half the chain's period
-     - +1.858
-     - +0.560
-     - +4.129
-     - +0.141
+     - +1.915
+     - +0.596
+     - +4.140
+     - +0.166
    * - ``scan_out`` out
      - half the chain's period
-     - +2.208
-     - +1.496
-     - +4.252
-     - +0.460
+     - +1.464
+     - +1.609
+     - +3.981
+     - +0.488
    * - ``rst_*_n`` in
      - half the clock's period (ours)
-     - +3.260
-     - +0.370
-     - +4.554
-     - +0.147
+     - +2.514
+     - +0.771
+     - +4.403
+     - +0.287
 
-In shift, with 20 ns each way, the worst setup slack is +10.397 ns
-(``scan_en`` at ss_100C_1v60) and the worst hold slack +0.133 ns (``reg_wdata``
+In shift, with 20 ns each way, the worst setup slack is +9.990 ns
+(``test_mode`` at ss_100C_1v60) and the worst hold slack +0.130 ns (``reg_wdata``
 at ff_n40C_1v95).
 
 No timed path runs from a port to an SRAM pin or from an SRAM pin to a port
@@ -360,9 +360,6 @@ figures rest on the cells' views, not on the SRAMs'.
 Open items
 ----------
 
-* The final GDS keeps the flow's met5 fill. The views leave it out, but the
-  fill itself should stop at met4 in the flow's fill settings, so that the
-  signed-off GDS and the hand-off GDS are the same.
 * The timing views carry no on-chip variation: a port's early and late arcs
   differ by under 5 ps. On eight ports of r08 the top read up to 0.10 ns more
   setup slack than the block's own flat timing at ss_100C_1v60, and between
@@ -372,7 +369,7 @@ Open items
   assumed 12 mW each, so the IR figures are estimates. No port arc runs
   through an SRAM, but the block's internal timing does, and it was signed off
   on the typical view with a 10% derate.
-* The gate window at ff_n40C_1v95 stays open (0.455 to 0.543 ns against 1.2 to
+* The gate window at ff_n40C_1v95 stays open (0.503 to 0.625 ns against 1.2 to
   1.8 ns, :doc:`floorplan`). It is the block's own and changes nothing at the
   pins.
 * The SDC views source the sign-off helper for their port budgets
