@@ -344,12 +344,13 @@ integration: handoff $(SRAM_LEFS)
 # project's own checks. Every part runs before a failure is returned. The
 # sign-off command has a line of its own, so that make -n does not start it.
 SIGNOFF_OUT := $(ROOT)/build/signoff/full
+SIGNOFF_FLAGS ?=                        # --record renews runs/signoff.csv
 
 signoff:
 	$(MAKE) --no-print-directory -f $(ROOT)/Makefile synth
 	$(MAKE) --no-print-directory -f $(ROOT)/Makefile gds image
 	mkdir -p $(dir $(SIGNOFF_OUT)) && rm -f $(SIGNOFF_OUT).failed
-	cd $(ROOT) && signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) || touch $(SIGNOFF_OUT).failed
+	cd $(ROOT) && signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || touch $(SIGNOFF_OUT).failed
 	for target in check clock-report check-scripts scan-shift xcheck ir; do \
 		$(MAKE) --no-print-directory -f $(ROOT)/Makefile $$target IR_POWER_RUN=$(SIGNOFF_OUT) \
 			SCAN_NETLIST=$(RESULTS)/6_final.v || touch $(SIGNOFF_OUT).failed; \
