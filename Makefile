@@ -45,7 +45,7 @@ include $(ROOT)/tools/pnr.mk
 .DEFAULT_GOAL := all
 
 .PHONY: all synth floorplan place cts grt route final gds image clock-report handoff signoff \
-	early check check-scripts ci model-test clean-flow FORCE
+	early check check-scripts bench ci model-test clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: gds
@@ -325,10 +325,15 @@ check: $(NETLIST) $(SRAM_LEFS)
 check-scripts:
 	$(PYTHON) $(ROOT)/scripts/run_cases.py $(ROOT)/tests/cases
 
+# The testbench in the simulator, as design.json gives it and as the probe bench.
+bench:
+	$(PYTHON) $(ROOT)/scripts/bench.py --work build/checks/bench/rtl
+	$(PYTHON) $(ROOT)/scripts/bench.py --probes --work build/checks/bench/probes
+
 # CONTINUOUS INTEGRATION
 # Function first, then the flow through placement, the early constraint run on
 # the placed DEF and the proof that the placed netlist equals the RTL.
-ci: tools-present model-test check-scripts
+ci: tools-present model-test check-scripts bench
 	cd $(ROOT) && signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants \
 		--out $(ROOT)/build/signoff/ci-function
 	$(MAKE) --no-print-directory -f $(ROOT)/Makefile check place

@@ -264,10 +264,13 @@ part 24 bits with the value ``W / 2**22``.
 With both channels enabled, channel 0 trains and is written back, then channel
 1. Both target sets are marked complete only when both have been written from
 the same capture. A rise of ``radar_cal_pulse`` aborts training at once, sets
-``LMS_ABORTED``, and marks nothing. With ``LMS_AUTO`` set, training starts when a
-capture ends. One pass of 512 samples takes about 16 cycles a sample, 8,200
-cycles or 91 us, so ``PASSES`` passes for two channels need
-``PASSES * 182 us`` between pulses.
+``LMS_ABORTED``, and marks nothing. An abort, by the pulse or by ``LMS_ABORT``,
+does not withdraw a bank request that the LMS has already raised. The LMS holds
+it until done, so the word is read or written (a written word clears its set's
+mark like any write), and ``LMS_BUSY`` falls only after that. With ``LMS_AUTO``
+set, training starts when a capture ends. One pass of 512 samples takes about 16
+cycles a sample, 8,200 cycles or 91 us, so ``PASSES`` passes for two channels
+need ``PASSES * 182 us`` between pulses.
 
 Register port
 -------------
@@ -333,14 +336,19 @@ most of ``clk_core``. Their test enable is ``scan_en``.
 
 ``rx_window`` and ``cal_pulse`` are the input registers of the strobes.
 ``ch_busy`` is high while samples are admitted or any stage, the output FIFO or
-a bank access of the channel holds data. ``ch_access`` is high while the register
-port or the LMS has a request for one of the channel's banks, and ``cal_access``
-while the register port has one for a capture buffer or the replica. A master
-raises its request one cycle before it needs the clock and holds it until it has
-taken its read data, because a gate passes its first edge one cycle after the
-enable rises. The strobes are registered at edge 1 and the gates latch the
-enable before edge 2, so a channel's gated clock runs two cycles after the
-strobe, within the three-cycle limit.
+a bank access of the channel holds data. ``cal_busy`` is high while the capture
+is open (the pulse, then every sample of a pulse group up to its HB2 output, and
+63 cycles after the last of them), while the LMS trains, and while an access of
+the estimator's memories or one of its status pulses is in flight. ``ch_access``
+is high while the register port or the LMS has a request for one of the
+channel's banks, and ``cal_access`` while the register port has one for a
+capture buffer or the replica or holds an LMS command. A gate passes no edge
+while all the terms of its enable are low. A master raises its request one cycle
+before it needs the clock and holds it until it has taken its read data, because
+a gate passes its first edge one cycle after the enable rises. The strobes are
+registered at edge 1 and the gates latch the enable before edge 2, so a
+channel's gated clock runs two cycles after the strobe, within the three-cycle
+limit.
 
 Ungated ``clk_core`` carries ``u_anc``, ``u_regs``, the FIFO read sides, the strobe
 registers, the enable logic and the reset synchronisers.
@@ -461,7 +469,9 @@ returns ``done`` for one cycle. For a read, ``rdata`` is valid in the ``done``
 cycle. The owner of a bank is its equalizer, and the owner of the capture buffers
 and the replica is ``u_cal``. Each owner drives port 0 from one master at a
 time by the fixed priority above, and keeps its gate enabled through
-``ch_busy`` or ``cal_busy`` while an access is in flight.
+``ch_busy`` or ``cal_busy`` while an access is in flight. Each request gets
+exactly one access of port 0, so a register access reaches its SRAM once, or
+not at all when it is a write to the active set, which is dropped.
 
 Ancillary bus
 -------------

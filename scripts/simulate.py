@@ -10,10 +10,10 @@ MAKEFILE = ROOT / "tools" / "sim.mk"
 MEMORY_TRACE = re.compile(r"^\s*\d+\s+(Reading|Writing|WARNING: Writing and reading)\b")
 
 
-def simulate(top, sources, plusargs, log, seed=1):
+def simulate(top, sources, plusargs, log, seed=1, defines=()):
     command = ["make", "-s", "--no-print-directory", "-f", str(MAKEFILE), "sim-run",
                f"SIM_TOP={top}",
-               "SIM_SOURCES=" + " ".join(str(source) for source in sources),
+               "SIM_SOURCES=" + " ".join([f"-D{define}" for define in defines] + [str(source) for source in sources]),
                "SIM_PLUSARGS=" + " ".join(plusargs),
                f"SIM_SEED={seed}"]
     log.parent.mkdir(parents=True, exist_ok=True)

@@ -34,6 +34,16 @@ name = [
 ]
 reason = "the SRAM views limit address and mask slew to 0.04 ns, which no cell of the kit can drive, so these pins take the SDC's 0.75 ns"
 
+# PROBE BENCH
+# The testbench again, with probes bound to the SRAM macros and clock gate cells, which keep their names in the
+# mutant check's flat netlist. Sign-off's own bench stays at the ports, as its design check asks.
+[[extra_bench]]
+top = "madang_dfe_tb"
+files = ["tb/dfe_reference_pkg.sv", "tb/dfe_probes.sv", "tb/madang_dfe_tb.sv"]
+inc = ["tb"]
+defines = ["DFE_PROBES"]
+plusargs = ["+test=workload", "+test=memories", "+test=calibration"]
+
 # SCAN
 # The locked budgets time the scan ports in shift alone. In functional use the chains still reach them, so they
 # keep half their clock's period each way, the share that shift gives them.

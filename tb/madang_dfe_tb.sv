@@ -3,6 +3,9 @@
 module madang_dfe_tb;
 
   import dfe_reference_pkg::*;
+`ifdef DFE_PROBES
+  import dfe_probe_pkg::*;
+`endif
 
   // REGISTER MAP
   localparam bit [7:0] REG_ID = 8'h00;
@@ -394,11 +397,95 @@ module madang_dfe_tb;
     previous_req = reg_req === 1'b1;
   end
 
+  // ACTIVITY SEEN AT THE PORTS
+  // The settle times cover the channel's latency from its last admitted sample, plus the capture's 63-cycle
+  // tail for the calibration clock.
+  localparam int CHANNEL_SETTLE = 128;
+  localparam int CALIBRATION_SETTLE = 256;
+  localparam int REGISTER_SETTLE = 16;
+  localparam int OUTPUT_SETTLE = 4;
+
+  longint strobe_seen_cycle = 0;
+  longint pulse_seen_cycle = -1000;
+  longint register_seen_cycle = 0;
+  longint output_seen_cycle [2] = '{0, 0};
+  longint command_cycle = 0;
+  bit lms_may_run = 0;
+  bit lms_auto = 0;
+  int reset_events = 0;
+
+  // Training may run from LMS_START, or from a pulse with LMS_AUTO set, until STATUS shows LMS_BUSY low.
+  function automatic void note_request(bit write, bit [7:0] address, bit [31:0] data);
+    if (write && address == REG_COMMAND && data[0]) begin
+      lms_may_run = 1;
+      command_cycle = core_cycle;
+    end
+    if (write && address == REG_CONTROL)
+      lms_auto = data[0];
+  endfunction
+
+  function automatic void note_status(longint request_cycle, bit [31:0] status);
+    if (status[LMS_BUSY] === 1'b0 && request_cycle > command_cycle
+        && (!lms_auto || request_cycle > pulse_seen_cycle + CALIBRATION_SETTLE))
+      lms_may_run = 0;
+  endfunction
+
+  function automatic bit calibration_settled();
+    return !lms_may_run && core_cycle > pulse_seen_cycle + CALIBRATION_SETTLE;
+  endfunction
+
+  always @(negedge rst_core_n or negedge rst_reg_n)
+    reset_events++;
+
+  // GATED CLOCKS
+  // A gate whose enable terms are all low passes no edge. The terms are read from the ports: no strobe, no
+  // register access, no training and, for a channel, no output for the settle times above.
+  bit gate_quiet [3] = '{0, 0, 0};
+
+  always @(posedge clk_core) begin
+    bit ports_quiet;
+    if (radar_rx_window === 1'b1 || radar_cal_pulse === 1'b1)
+      strobe_seen_cycle = core_cycle;
+    if (radar_cal_pulse === 1'b1) begin
+      pulse_seen_cycle = core_cycle;
+      if (lms_auto)
+        lms_may_run = 1;
+    end
+    if (reg_req !== 1'b0 || reg_ack !== 1'b0)
+      register_seen_cycle = core_cycle;
+    for (int channel = 0; channel < 2; channel++)
+      if (out_valid[channel] !== 1'b0)
+        output_seen_cycle[channel] = core_cycle;
+
+    ports_quiet = monitors_on && core_high_edges > 4 && !lms_may_run
+                  && core_cycle > register_seen_cycle + REGISTER_SETTLE;
+    for (int channel = 0; channel < 2; channel++)
+      gate_quiet[channel] = ports_quiet && core_cycle > strobe_seen_cycle + CHANNEL_SETTLE
+                            && core_cycle > output_seen_cycle[channel] + OUTPUT_SETTLE;
+    gate_quiet[2] = ports_quiet && core_cycle > pulse_seen_cycle + CALIBRATION_SETTLE;
+  end
+
+`ifdef DFE_PROBES
+  longint gate_edges_seen [3] = '{0, 0, 0};
+
+  // The gates' edges of a clk_core edge are all counted by the falling edge after it.
+  always @(negedge clk_core) begin
+    for (int gate = 0; gate < 3; gate++) begin
+      if (gate_quiet[gate] && gate_edges[gate] != gate_edges_seen[gate])
+        fail($sformatf("%s passed an edge at cycle %0d with all its enable terms low",
+                       gate == 2 ? "u_gate_cal" : $sformatf("u_gate_ch%0d", gate), core_cycle - 1));
+      gate_edges_seen[gate] = gate_edges[gate];
+    end
+  end
+`endif
+
   function automatic bit [7:0] channel_register(int channel, bit [7:0] offset);
     return offset + 8'(16 * channel);
   endfunction
 
   // MEMORY SHADOW
+  bit [11:0] pointer = 12'd0;            // MEM_ADDR as the bench last set it
+  bit pointer_known = 0;
   bit [31:0] shadow [7][512];
   bit known [7][512];
   int active_set [2] = '{0, 0};
@@ -498,12 +585,20 @@ module madang_dfe_tb;
       #1;
     endtask
 
+    // A test that raises MEM_ADDR or MEM_DATA itself may cut it with a reset, so the copy of MEM_ADDR is dropped.
     task reg_start(bit write, bit [7:0] address, bit [31:0] data);
+      if (address == REG_MEM_ADDR || address == REG_MEM_DATA)
+        pointer_known = 0;
+      reg_raise(write, address, data);
+    endtask
+
+    task reg_raise(bit write, bit [7:0] address, bit [31:0] data);
       @(negedge clk_reg);
       reg_write = write;
       reg_addr = address;
       reg_wdata = data;
       reg_req = 1'b1;
+      note_request(write, address, data);
     endtask
 
     task reg_finish(output bit [31:0] rdata, output bit acknowledged);
@@ -533,12 +628,60 @@ module madang_dfe_tb;
 
     task reg_access(bit write, bit [7:0] address, bit [31:0] data, output bit [31:0] rdata);
       bit acknowledged;
-      reg_start(write, address, data);
+      bit watched;
+      int memory;
+      int word;
+      int hits;
+      int resets_before;
+      longint request_cycle;
+      memory = int'(pointer[11:9]);
+      word = pointer[11] ? int'(pointer[8:0]) : int'(pointer[7:0]);
+      watched = address == REG_MEM_DATA && pointer_known && memory != MEMORY_NONE;
+      hits = 0;
+`ifdef DFE_PROBES
+      if (watched)
+        watch_open(memory, write, word, data);
+`endif
+      resets_before = reset_events;
+      request_cycle = core_cycle;
+      reg_raise(write, address, data);
       reg_finish(rdata, acknowledged);
+`ifdef DFE_PROBES
+      hits = watch_hits;
+      watch_close();
+`else
+      watched = 0;
+`endif
       if (!acknowledged)
         fail($sformatf("no reg_ack for the %s of address %02h", write ? "write" : "read", address));
       if (write && rdata !== 0)
         fail($sformatf("reg_rdata is %08h for a write of address %02h", rdata, address));
+      if (reset_events != resets_before) begin
+        pointer_known = 0;
+      end else if (acknowledged) begin
+        if (watched)
+          check_port_accesses(memory, word, write, hits);
+        if (address == REG_MEM_DATA)
+          pointer = pointer[11] ? {pointer[11:9], pointer[8:0] + 9'd1} : {pointer[11:9], 1'b0, pointer[7:0] + 8'd1};
+        if (write && address == REG_MEM_ADDR) begin
+          pointer = data[11:0];
+          pointer_known = 1;
+        end
+        if (!write && address == REG_STATUS)
+          note_status(request_cycle, rdata);
+      end
+    endtask
+
+    // Each register access reaches its SRAM's port 0 once, a write to a bank at most once since a write to
+    // the active set is dropped. While the capture or the LMS may use the same port, one of their accesses
+    // can match the watched one, so only a missing access is judged then.
+    task check_port_accesses(int memory, int word, bit write, int hits);
+      string what;
+      what = $sformatf("register %s of memory %0d word %0d", write ? "write" : "read", memory, word);
+      if (hits == 0 && !(write && memory < MEMORY_CAPTURE))
+        fail($sformatf("%s never reached port 0", what));
+      if (hits > 1 && calibration_settled())
+        fail($sformatf("%s reached port 0 %0d times", what, hits));
     endtask
 
     task write_register(bit [7:0] address, bit [31:0] data);
@@ -647,6 +790,8 @@ module madang_dfe_tb;
 
     task drive_reset(int pin, logic level);
       reset_level[pin] = level;
+      if (level == 1'b0 && (pin == PIN_CORE || pin == PIN_REG))
+        pointer_known = 0;
     endtask
 
     // holds a reset for at least low_ns and releases it up to 40 ns later
@@ -911,6 +1056,14 @@ module madang_dfe_tb;
         checkers[channel].restart(now_ps());
       core_wait(8);
       monitors_on = 1;
+`ifdef DFE_PROBES
+      for (int memory = 0; memory < MEMORIES; memory++)
+        if (memory_probes[memory] != 1)
+          fail($sformatf("%0d probes found on the port 0 of memory %0d", memory_probes[memory], memory));
+      for (int gate = 0; gate < GATES; gate++)
+        if (gate_probes[gate] != 1)
+          fail($sformatf("%0d probes found on clock gate %0d", gate_probes[gate], gate));
+`endif
 
       expect_register(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
       read_register(REG_CONFIG, value);
