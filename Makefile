@@ -45,7 +45,7 @@ include $(ROOT)/tools/pnr.mk
 .DEFAULT_GOAL := all
 
 .PHONY: all synth floorplan place cts grt route final gds image clock-report handoff signoff \
-	early check check-scripts bench ci model-test clean-flow FORCE
+	early check check-scripts bench mutant-proofs ci model-test clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: gds
@@ -330,10 +330,19 @@ bench:
 	$(PYTHON) $(ROOT)/scripts/bench.py --work build/checks/bench/rtl
 	$(PYTHON) $(ROOT)/scripts/bench.py --probes --work build/checks/bench/probes
 
+# The survivors of the mutant check that no run can catch, proved equivalent at the TAPS counts named in
+# tests/mutants/README.rst. Every proof runs before a failure is returned.
+mutant-proofs:
+	status=0; \
+	for proof in "101 4" "110 4" "110 5"; do \
+		set -- $$proof; $(PYTHON) $(ROOT)/scripts/prove_mutant.py --mutant $$1 --taps $$2 | tail -n 1 || status=1; \
+	done; \
+	exit $$status
+
 # CONTINUOUS INTEGRATION
 # Function first, then the flow through placement, the early constraint run on
 # the placed DEF and the proof that the placed netlist equals the RTL.
-ci: tools-present model-test check-scripts bench
+ci: tools-present model-test check-scripts bench mutant-proofs
 	cd $(ROOT) && signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants \
 		--out $(ROOT)/build/signoff/ci-function
 	$(MAKE) --no-print-directory -f $(ROOT)/Makefile check place
