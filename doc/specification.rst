@@ -338,10 +338,10 @@ most of ``clk_core``. Their test enable is ``scan_en``.
 ``ch_busy`` is high while samples are admitted or any stage, the output FIFO or
 a bank access of the channel holds data. ``cal_busy`` is high while the capture
 is open (the pulse, then every sample of a pulse group up to its HB2 output, and
-63 cycles after the last of them), while the LMS trains, and while an access of
-the estimator's memories or one of its status pulses is in flight. ``ch_access``
-is high while the register port or the LMS has a request for one of the
-channel's banks, and ``cal_access`` while the register port has one for a
+63 cycles after the last of them), while ``LMS_BUSY`` is set, and while an
+access of the estimator's memories or one of its status pulses is in flight.
+``ch_access`` is high while the register port or the LMS has a request for one
+of the channel's banks, and ``cal_access`` while the register port has one for a
 capture buffer or the replica or holds an LMS command. A gate passes no edge
 while all the terms of its enable are low. A master raises its request one cycle
 before it needs the clock and holds it until it has taken its read data, because

@@ -10,6 +10,7 @@ package dfe_probe_pkg;
   localparam int GATE_CAL = 2;
 
   int memory_probes [MEMORIES] = '{default: 0};
+  longint bank_accesses = 0;
   int gate_probes [GATES] = '{default: 0};
   longint gate_edges [GATES] = '{default: 0};
 
@@ -90,6 +91,8 @@ module sram_port_probe #(
   end
 
   always @(posedge clk) begin
+    if (memory >= 0 && memory < 4 && csb === 1'b0)
+      bank_accesses++;
     if (memory >= 0 && memory == watch_memory && csb === 1'b0) begin
       if ((web === 1'b0) == watch_write && int'(address) == watch_address && (!watch_write || data === watch_data))
         watch_hits++;

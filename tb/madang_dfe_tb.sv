@@ -408,6 +408,8 @@ module madang_dfe_tb;
   longint strobe_seen_cycle = 0;
   longint pulse_seen_cycle = -1000;
   longint register_seen_cycle = 0;
+  longint bank_register_cycle = 0;
+  bit bank_register_open = 0;              // a register access that may reach a bank
   longint output_seen_cycle [2] = '{0, 0};
   longint command_cycle = 0;
   bit lms_may_run = 0;
@@ -453,6 +455,8 @@ module madang_dfe_tb;
     end
     if (reg_req !== 1'b0 || reg_ack !== 1'b0)
       register_seen_cycle = core_cycle;
+    if (bank_register_open)
+      bank_register_cycle = core_cycle;
     for (int channel = 0; channel < 2; channel++)
       if (out_valid[channel] !== 1'b0)
         output_seen_cycle[channel] = core_cycle;
@@ -467,15 +471,33 @@ module madang_dfe_tb;
 
 `ifdef DFE_PROBES
   longint gate_edges_seen [3] = '{0, 0, 0};
+  longint bank_accesses_seen = 0;
+  int lms_edges_due = 0;
 
-  // The gates' edges of a clk_core edge are all counted by the falling edge after it.
+  // The gates' edges of a clk_core edge are all counted by the falling edge after it. A bank access that
+  // the register port cannot have made is the LMS's, which takes its done two edges later, so the
+  // calibration clock must pass both, after an abort too.
   always @(negedge clk_core) begin
+    bit passed [3];
     for (int gate = 0; gate < 3; gate++) begin
-      if (gate_quiet[gate] && gate_edges[gate] != gate_edges_seen[gate])
+      passed[gate] = gate_edges[gate] != gate_edges_seen[gate];
+      if (gate_quiet[gate] && passed[gate])
         fail($sformatf("%s passed an edge at cycle %0d with all its enable terms low",
                        gate == 2 ? "u_gate_cal" : $sformatf("u_gate_ch%0d", gate), core_cycle - 1));
       gate_edges_seen[gate] = gate_edges[gate];
     end
+    if (core_high_edges <= 4) begin
+      lms_edges_due = 0;
+    end else if (lms_edges_due > 0) begin
+      if (!passed[GATE_CAL])
+        fail($sformatf("u_gate_cal passed no edge at cycle %0d, before the LMS took the done of its bank access",
+                       core_cycle - 1));
+      lms_edges_due--;
+    end
+    if (bank_accesses != bank_accesses_seen && monitors_on && core_high_edges > 4
+        && core_cycle > bank_register_cycle + REGISTER_SETTLE)
+      lms_edges_due = 2;
+    bank_accesses_seen = bank_accesses;
   end
 `endif
 
@@ -598,6 +620,7 @@ module madang_dfe_tb;
       reg_addr = address;
       reg_wdata = data;
       reg_req = 1'b1;
+      bank_register_open = address == REG_MEM_DATA && !(pointer_known && pointer[11]);
       note_request(write, address, data);
     endtask
 
@@ -624,6 +647,7 @@ module madang_dfe_tb;
       end
       if (!seen)
         fail("reg_ack did not fall after reg_req fell");
+      bank_register_open = 0;
     endtask
 
     task reg_access(bit write, bit [7:0] address, bit [31:0] data, output bit [31:0] rdata);

@@ -122,6 +122,11 @@
       end
     endtask
 
+    task forget_set(int channel, int set);
+      for (int word = 0; word < taps; word++)
+        known[bank_memory(channel, set, word)][bank_address(set, word)] = 0;
+    endtask
+
     // a reset of both converters clears every mark
     task clear_marks();
       fork
@@ -345,6 +350,29 @@
         expect_mark(channel, 7, 0, "training with no channel");
         write_register(channel_register(channel, REG_LMS_SET), 1);
       end
+
+      // LMS_ABORT swept over the loads and write-backs of a training on the empty capture. The target may
+      // keep some new words, so it leaves the shadow.
+      for (int trial = 0; trial < 12; trial++) begin
+        int set;
+        set = 20 + trial;
+        for (int channel = 0; channel < 2; channel++) begin
+          write_register(channel_register(channel, REG_LMS_SET), set);
+          forget_set(channel, set);
+        end
+        write_register(REG_CONTROL, control_word(0, 1, 1, 1, 8));
+        lms_start(start_cycle);
+        core_wait(8 * trial);
+        write_register(REG_COMMAND, 32'h2);
+        lms_wait(start_cycle, cycles, status);
+        if (status[LMS_ABORTED] === status[LMS_DONE])
+          fail($sformatf("STATUS after LMS_ABORT late in training is %08h", status));
+        clear_status();
+        for (int channel = 0; channel < 2; channel++)
+          expect_mark(channel, set, status[LMS_DONE], "target of a training with LMS_ABORT");
+      end
+      for (int channel = 0; channel < 2; channel++)
+        write_register(channel_register(channel, REG_LMS_SET), 1);
 
       // capture, MAV and training of both channels
       write_register(REG_CONTROL, control_word(0, 1, 1, 2, 10));
