@@ -20,7 +20,6 @@ package dfe_probe_pkg;
   int unsigned watch_address;
   bit [31:0]   watch_data;
   int          watch_hits;
-  int          watch_others;
 
   function automatic bit contains(string text, string part);
     for (int k = 0; k + part.len() <= text.len(); k++)
@@ -60,7 +59,6 @@ package dfe_probe_pkg;
     watch_address = address;
     watch_data = data;
     watch_hits = 0;
-    watch_others = 0;
   endfunction
 
   function automatic void watch_close();
@@ -96,8 +94,6 @@ module sram_port_probe #(
     if (memory >= 0 && memory == watch_memory && csb === 1'b0) begin
       if ((web === 1'b0) == watch_write && int'(address) == watch_address && (!watch_write || data === watch_data))
         watch_hits++;
-      else
-        watch_others++;
     end
   end
 
