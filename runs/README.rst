@@ -161,3 +161,23 @@ record beside each row gives the paths, the diagnosis and what followed.
      - 0 (sign-off drc)
      - 48,773 placed, 513,912 um2 of cells
      - ``r13_closure_signoff.rst``
+   * - m1
+     - ``7550f12``
+     - sign-off ``--only design,bench,coverage,mutants`` (``mut-base``)
+     - not judged
+     -
+     -
+     -
+     -
+     - mutants 29/30, control 16/20
+     - ``tb/README.rst``, Known survivors
+   * - m2
+     - ``88b6dc2`` (probe bench, proofs)
+     - sign-off ``--only design,bench,coverage,mutants`` (``mut-head``)
+     - not judged
+     -
+     -
+     -
+     -
+     - mutants 30/30, control 18/20 with the probe bench
+     - ``tb/README.rst``, ``tests/mutants/README.rst``
