@@ -181,3 +181,13 @@ record beside each row gives the paths, the diagnosis and what followed.
      -
      - mutants 30/30, control 18/20 with the probe bench
      - ``tb/README.rst``, ``tests/mutants/README.rst``
+   * - r14
+     - ``41877d9``, release 1.0: whole build from a clean clone (``make signoff SIGNOFF_FLAGS=--record``, 43 min 38 s), then ``make handoff integration``
+     - GDS, whole sign-off (OPEN on the four ``tool:`` rows), own checks, views, integration check, record
+     - +0.617 (sign-off)
+     - 0.000
+     - +0.113 (sign-off)
+     - none
+     - 0 (sign-off drc)
+     - 48,773 placed, 513,912 um2 of cells
+     - ``r14_release.rst``

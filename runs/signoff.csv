@@ -1,16 +1,16 @@
 name,figure,value
 madang_dfe,bench_cycles_per_sample,4.5
 madang_dfe,bench_equalizer_cycles,4
-madang_dfe,cell_area_um2,513924
+madang_dfe,cell_area_um2,513912
 madang_dfe,core_area_um2,4.5604e+06
 madang_dfe,die_area_um2,4.65735e+06
 madang_dfe,excepted_endpoints,520
 madang_dfe,exceptions,28
-madang_dfe,hold_slack_ns,0.036486
+madang_dfe,hold_slack_ns,0.113374
 madang_dfe,max_delays_ns,11.111
 madang_dfe,period_ns,11.111
-madang_dfe,power_mw,152.042
-madang_dfe,setup_slack_ns,0.699385
+madang_dfe,power_mw,151.19
+madang_dfe,setup_slack_ns,0.617162
 madang_dfe,synth_cells,38524
-madang_dfe,timed_endpoints,32620
-madang_dfe,wire_length_um,2.90485e+06
+madang_dfe,timed_endpoints,32626
+madang_dfe,wire_length_um,2.90983e+06
