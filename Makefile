@@ -44,7 +44,7 @@ RC_fast := min
 include $(ROOT)/tools/pnr.mk
 .DEFAULT_GOAL := all
 
-.PHONY: all synth floorplan place cts grt route final gds image clock-report handoff integration signoff \
+.PHONY: eco-source all synth floorplan place cts grt route final gds image clock-report handoff integration signoff \
 	early check check-scripts bench mutant-proofs ci model-test clean-flow FORCE
 .DELETE_ON_ERROR:
 
@@ -338,6 +338,20 @@ integration: handoff $(SRAM_LEFS)
 		--power-report $(IR_POWER_RUN)/report.json --instances $(IR_POWER_RUN)/power/instances.tsv \
 		--corner $(IR_CORNER) --work $(INTEGRATION_WORK)/ir | tee $(INTEGRATION_WORK)/ir.rpt || status=1; \
 	exit $$status
+
+# ECO 1
+# Release 1.1 is release 1.0's routed database changed by a script. The
+# patches in eco/ apply to a copy of the sources, never to the sources.
+ECO := $(DESIGN)_eco1
+ECO_BUILD := $(ROOT)/build/$(ECO)
+ECO_SOURCE := $(ECO_BUILD)/source
+ECO_PATCHES := $(sort $(wildcard $(ROOT)/eco/*.patch))
+ECO_COPIED := $(shell cd $(ROOT) && find rtl tb model tests scripts design.json -type f)
+
+eco-source: $(ECO_BUILD)/design.json
+
+$(ECO_BUILD)/design.json: $(ECO_PATCHES) $(addprefix $(ROOT)/,$(ECO_COPIED))
+	$(PYTHON) $(ROOT)/scripts/eco_source.py --out $(ECO_SOURCE) --design $@ $(ECO_PATCHES)
 
 # SIGN-OFF
 # Everything from the RTL to the GDS, then the sign-off command and the

@@ -172,3 +172,105 @@ their ``+test`` argument (``tb/README.rst``).
      - A write clears the set's mark one cycle ahead, a switch waits for the
        mark, and writes to the active set are dropped and flagged.
      - bench ``collisions``
+
+Release 1.1: test pattern
+-------------------------
+
+The pattern mode of release 1.1 (:doc:`interface`, Test pattern) was reviewed
+before its RTL patch by a reviewer who had only the requirements, the
+specification and the change. The reviewer stepped the count and load rules
+through a cycle model with random back-pressure and pattern writes. Cases that
+worked are not listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 8 28 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1.1-1
+     - The bit is set, a run sends 0 to 4, the run ends and the gate stops. A
+       clear and a set while idle are never seen by the gated stream, and the
+       next run continues at 5.
+     - high
+     - A write that changes a pattern bit raises ``pattern_write`` for one
+       registered cycle, which joins ``ch_access`` in the channel's gate
+       enable, so the stream takes every change. The idle exception was taken
+       out of the interface.
+     - bench ``pattern_idle``; gate enable timing in the ECO's sign-off
+   * - R1.1-2
+     - ``took`` was undefined. Read as the registered transfer, the second
+       sample after a load into the empty register repeats 0.
+     - medium
+     - ``took`` is named as the existing flop that retires the FIFO's word.
+       Assertions ``pattern_step`` and ``pattern_complement`` in
+       ``stream_out``.
+     - bench ``pattern_mode`` (back-to-back transfers after a long stall)
+   * - R1.1-3
+     - Copying the output register's whole fan-in cone also copies the load
+       multiplexer that ``outN_ready`` drives, which can change its path.
+     - medium
+     - None in the structure, since the ECO copies whole cones. The ECO stage
+       reports ``outN_ready``'s fan-out before and after and repairs timing.
+     - sign-off port budgets at ss and ff on the ECO's layout
+   * - R1.1-4
+     - New sinks on the leaf that clocks the port registers move their clock
+       away from the mean arrival that the budgets count from.
+     - medium
+     - The new stream flops take leaf nets of the same gate copy that clock no
+       port register.
+     - clock report before and after; sign-off port skew
+   * - R1.1-5
+     - A converter reset with the output FIFO nearly full: the queued samples
+       are still sent, which the interface denied.
+     - medium
+     - The row now says that samples in the channel are sent with the count
+       going on.
+     - bench ``pattern_reset_adc``
+   * - R1.1-6
+     - A core reset that cuts a ``CONTROL`` write had no pattern outcome.
+     - medium
+     - A row: each bit ends at 0 or the written value, the stream follows the
+       read-back value, the first pattern sample carries 0.
+     - bench ``pattern_reset_core``
+   * - R1.1-7
+     - No outcome for ``rst_reg_n`` during a pattern write.
+     - low
+     - A row: performed once or not at all, at most one change.
+     - bench ``pattern_reset_reg``
+   * - R1.1-8
+     - The reset row spoke of the first access, not the first cycle, after a
+       reset.
+     - low
+     - Reworded to a request raised in the first ``clk_reg`` cycle.
+     - bench ``pattern_reset_core``, ``pattern_reset_adc``
+   * - R1.1-9
+     - The chain of the two ``u_regs`` flops was not stated.
+     - low
+     - They join the chain through ``u_regs``; the stream flops the chain
+       through the stream registers.
+     - scan shift check on the ECO's netlist
+   * - R1.1-10
+     - Pattern samples come only during admitted runs, which the interface
+       did not say.
+     - low
+     - One sentence added.
+     - bench ``pattern_mode``
+   * - R1.1-11
+     - Firmware for 1.0 that wrote ones to ``CONTROL`` bits 13:12 turns the
+       mode on.
+     - low
+     - The interface says that bits 31:14 read 0 and that 13:12 must be
+       written 0 by firmware for 1.0. No revision field, since ``CONFIG`` is
+       fixed.
+     - bench ``pattern_mode`` (read-back of ``CONTROL``)
+   * - R1.1-12
+     - The plan did not list the patches or the ECO's sign-off configuration.
+     - low
+     - ``eco/`` holds the RTL, bench and model patches and
+       ``signoff/madang_dfe_eco1.toml`` the ECO's configuration with its
+       ``[frozen]`` table.
+     - ``make signoff`` from a clean checkout

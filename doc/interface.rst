@@ -120,6 +120,70 @@ high and ``outN_ready`` low. Samples come in order, each once. From a rise of
 that the newest sample is dropped, ``OVERFLOW`` is set and ``DROP_COUNT``
 advances, and the samples that are sent stay in order.
 
+Test pattern
+~~~~~~~~~~~~
+
+From release 1.1, ``CONTROL`` bit ``12 + N`` (``PATTERN_CHN``) puts output
+stream ``N`` in pattern mode, so that the quantizer's link can be brought up and
+checked before the receive chain's samples mean anything. In pattern mode every
+sample that the channel emits carries ``I = P`` and ``Q = ~P`` in place of the
+equalizer's result, where ``P`` is a 16-bit count. The samples still come at the
+equalizer's rate and obey every rule of the output stream above, including the
+drop rule, and ``outN_data`` is still driven straight from its register.
+
+The count is 0 in the first pattern sample after the mode is entered and
+advances by one with each sample transferred, wrapping from 65535 to 0. It counts
+samples sent, so a sample dropped at the FIFO leaves no gap. Whether a sample
+carries data or the pattern is decided when it enters the output register, so a
+sample that waits with ``outN_valid`` high and ``outN_ready`` low never changes.
+
+Pattern samples come only where data samples would, so the channel must be
+running admitted runs (converter clock, ``radar_rx_window`` or
+``radar_cal_pulse``) for the link to see any. The stream takes the bit on the
+channel's gated clock. A write that changes the bit opens that clock for one
+edge, so every change is seen even while the channel is idle, and the count
+returns to 0 at every change from pattern to data.
+
+``CONTROL`` also holds the training fields, so firmware changes a pattern bit by
+read-modify-write. Its bits 31:14 read 0 and must be written 0. Release 1.0
+ignored bits 13:12, so firmware written for it must write them 0 as well. A sample is *presented* at the first rising edge of
+``clk_core`` at which it stands on ``outN_data`` with ``outN_valid`` high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - outcome
+   * - write that sets ``PATTERN_CHN``
+     - Samples presented before ``reg_req`` rises carry data. Samples presented
+       after ``reg_ack`` rises carry the pattern. In between the stream changes
+       once, from data to pattern, and the first pattern sample carries 0.
+   * - write that clears ``PATTERN_CHN``
+     - Samples presented before ``reg_req`` rises carry the pattern, those
+       presented after ``reg_ack`` rises carry data, and the stream changes once.
+   * - either write while a sample waits against ``outN_ready`` low
+     - The waiting sample keeps its value and is sent once. The change applies
+       from a later sample.
+   * - ``rst_core_n``
+     - Both pattern bits return to 0, the stream empties and the count returns
+       to 0. A request raised in the first ``clk_reg`` cycle after the reset
+       ends waits, is performed once and follows the rows above.
+   * - ``rst_core_n`` while a write to ``CONTROL`` is outstanding
+     - As in the register port's table, the write is performed once after the
+       reset or not at all. Each pattern bit ends at 0 or at the written value,
+       the stream follows the value that ``CONTROL`` reads back, and the first
+       pattern sample after the reset carries 0.
+   * - ``rst_adcN_n``
+     - The mode and the count stay. Samples already in channel ``N`` are still
+       sent, with the count going on. No new sample comes until the FIFO has
+       restarted and a run is admitted. A request raised in the first cycle
+       after the reset is performed normally.
+   * - ``rst_reg_n`` during a write to ``CONTROL``
+     - The write is performed once or not at all, and the stream changes at
+       most once.
+   * - write to ``CONTROL`` that leaves ``PATTERN_CHN`` as it was
+     - No change to stream ``N`` or its count.
+
 Ancillary bus
 ~~~~~~~~~~~~~
 
@@ -182,7 +246,8 @@ is written. Reset values apply at ``rst_core_n``.
    * - 0x02
      - ``CONTROL``
      - RW
-     - [0] ``LMS_AUTO`` (0), [1] ``LMS_CH0`` (1), [2] ``LMS_CH1`` (1), [7:4] ``PASSES`` minus one (0), [11:8] ``MU_SHIFT`` (8)
+     - [0] ``LMS_AUTO`` (0), [1] ``LMS_CH0`` (1), [2] ``LMS_CH1`` (1), [7:4] ``PASSES`` minus one (0), [11:8] ``MU_SHIFT`` (8),
+       [12] ``PATTERN_CH0`` (0), [13] ``PATTERN_CH1`` (0)
    * - 0x03
      - ``COMMAND``
      - WO

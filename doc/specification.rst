@@ -218,6 +218,41 @@ most nine places, which the FIFO and the output register give. A sample that
 finds no place is dropped (the newest), ``OVERFLOW`` is set and ``DROP_COUNT``
 counts it.
 
+Test pattern
+~~~~~~~~~~~~
+
+From release 1.1 each output stream has a pattern mode (``PATTERN_CHN`` in
+``CONTROL``, outcomes in :doc:`interface`). ``stream_out`` takes the bit as
+``pattern`` and adds three things on the channel's gated clock, all cleared by
+the core reset:
+
+* ``pattern_seen``, the bit registered at every edge;
+* ``pattern_count``, 16 bits, the number of pattern samples loaded into the
+  output register since the mode was entered, less the one loaded at the last
+  edge. ``took``, the existing flop that retires the FIFO's word, is high when
+  the output register loaded a word at the last edge;
+* a 2:1 multiplexer ahead of the output register, which loads
+  ``{P, ~P}`` with ``P = pattern_count + (took & pattern_seen)`` when
+  ``pattern`` is set and the FIFO's word otherwise.
+
+``pattern_count`` takes ``P`` while ``pattern`` is set and 0 while it is clear.
+The output register loads on the same enable as before, so ``outN_ready`` still
+reaches only the output register and ``took``, and the 4.4 ns input and output
+budgets are unchanged. The increment lies between flops of the stream, within
+one cycle. The bit comes from a ``u_regs`` flop on ungated ``clk_core`` into the
+gated clock of the same source, so no crossing is added beyond the register
+port's own. The two bits stay with the other ``CONTROL`` fields in ``u_regs``.
+
+A write that changes bit ``N`` raises ``pattern_write[N]`` in ``u_regs`` for one
+cycle, registered, and that term joins ``ch_access`` in channel ``N``'s gate
+enable. The gate then passes the next edge, at which the stream takes the new
+bit, so a clear and a set while the channel is idle still restart the count.
+
+The new stream flops sit with the stream registers on the gate copy that
+clocks them, on leaf nets that do not clock the port registers, and are scan
+flops on the chain through the stream registers. The ``u_regs`` flops join the
+chain through ``u_regs``.
+
 Calibration estimator
 ---------------------
 
@@ -328,7 +363,8 @@ most of ``clk_core``. Their test enable is ``scan_en``.
      - enable
      - carries
    * - ``u_gate_ch0``, ``u_gate_ch1``
-     - ``rx_window | cal_pulse | ch_busy | ch_access``
+     - ``rx_window | cal_pulse | ch_busy | ch_access`` (``ch_access`` includes
+       ``pattern_write`` from release 1.1)
      - the channel from the FIFO output onward and both clocks of its banks
    * - ``u_gate_cal``
      - ``cal_pulse | cal_busy | cal_access``
@@ -367,7 +403,8 @@ synchroniser.
      - effect
    * - ``rst_core_n``
      - All ``clk_core`` logic returns to its reset state: registers, set marks,
-       LMS, output streams (``outN_valid`` low), ancillary valid. Both FIFOs
+       LMS, output streams (``outN_valid`` low, pattern mode off, count 0),
+       ancillary valid. Both FIFOs
        stop and restart as below, so the converter ports take no samples
        while the core is in reset. The register front end holds ``reg_ack`` low
        and acknowledges a cut request afterwards.
