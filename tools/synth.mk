@@ -33,3 +33,23 @@ $(SYNTH_DIR)/$(SYNTH_TOP).v: design.json $(SYNTH_RTL) $(SYNTH_SDC) tools/synth.t
 	    || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -h 'FLOW-040' $(SYNTH_DIR)/synth.log
 	cat $(SYNTH_DIR)/summary.txt
+
+# ECO NETLIST
+# The patched copy of the sources synthesizes with the same script and views as release 1.0.
+ECO_SYNTH_DIR := $(abspath build/madang_dfe_eco1/synth)
+ECO_SYNTH_DESIGN := build/madang_dfe_eco1/design.json
+
+.PHONY: eco-synth
+eco-synth: $(ECO_SYNTH_DIR)/$(SYNTH_TOP).v
+
+$(ECO_SYNTH_DIR)/lib/%.lib: $(SRAM_KIT)/lib/%_TT_1p8V_25C.lib
+	mkdir -p $(@D)
+	sed '/max_transition *: *0\.04 *;/d' $< > $@
+
+$(ECO_SYNTH_DIR)/$(SYNTH_TOP).v: $(ECO_SYNTH_DESIGN) $(SYNTH_SDC) tools/synth.tcl $(SRAM_VIEWS:%=$(ECO_SYNTH_DIR)/lib/%.lib)
+	rm -rf $(ECO_SYNTH_DIR)/stages
+	SYNTH_DIR=$(ECO_SYNTH_DIR) SYNTH_THREADS=$(THREADS) SYNTH_TAPS= \
+	    gatesyn tools/synth.tcl $$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $<) \
+	    > $(ECO_SYNTH_DIR)/synth.log 2>&1 || { tail -n 30 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
+	grep -h 'FLOW-040' $(ECO_SYNTH_DIR)/synth.log
+	cat $(ECO_SYNTH_DIR)/summary.txt
