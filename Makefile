@@ -21,7 +21,6 @@ RESULTS := $(FLOW_WORK)/results
 LOGS := $(FLOW_WORK)/logs
 REPORTS := $(FLOW_WORK)/reports
 STAMPS := $(FLOW_WORK)/stamps
-HANDOFF := $(BUILD)/handoff
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
 SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
@@ -44,7 +43,47 @@ RC_fast := min
 include $(ROOT)/tools/pnr.mk
 .DEFAULT_GOAL := all
 
-.PHONY: eco-source all synth floorplan place cts grt route final gds image clock-report handoff integration signoff \
+# RELEASES
+# Release 1.1 is release 1.0's routed database changed by the ECO below. The
+# checks, the views and the integration check take release 1.1 unless
+# RELEASE=1.0 is given; release 1.0 stays buildable as it was.
+RELEASE ?= 1.1
+ECO := $(DESIGN)_eco1
+ECO_BUILD := $(ROOT)/build/$(ECO)
+ECO_SOURCE := $(ECO_BUILD)/source
+ECO_PATCHES := $(sort $(wildcard $(ROOT)/eco/*.patch))
+ECO_COPIED := $(shell cd $(ROOT) && find rtl tb model tests scripts tools design.json -type f)
+ECO_NETLIST := $(ECO_BUILD)/synth/$(DESIGN).v
+ECO_PATCH := $(ECO_BUILD)/patch
+ECO_RESULTS := $(ECO_FLOW_WORK)/results
+ECO_REPORTS := $(ECO_FLOW_WORK)/reports
+ECO_LOGS := $(ECO_FLOW_WORK)/logs
+
+ifeq ($(RELEASE),1.0)
+CHECK_NAME := $(DESIGN)
+CHECK_BUILD := $(BUILD)
+CHECK_SOURCE := $(ROOT)
+CHECK_NETLIST := $(NETLIST)
+CHECK_RESULTS := $(RESULTS)
+CHECK_REPORTS := $(REPORTS)
+CHECK_CHAINS := $(REPORTS)/3_scan_chains.rpt
+CHECK_PNR_FLOW = $(PNR_FLOW)
+CHECK_LAYOUT := gds image
+else ifeq ($(RELEASE),1.1)
+CHECK_NAME := $(ECO)
+CHECK_BUILD := $(ECO_BUILD)
+CHECK_SOURCE := $(ECO_SOURCE)
+CHECK_NETLIST := $(ECO_NETLIST)
+CHECK_RESULTS := $(ECO_RESULTS)
+CHECK_REPORTS := $(ECO_REPORTS)
+CHECK_CHAINS := $(ECO_REPORTS)/eco_scan_chains.rpt
+CHECK_PNR_FLOW = $(ECO_PNR_FLOW)
+CHECK_LAYOUT := gds image eco-source eco-synth eco
+else
+$(error RELEASE is 1.0 or 1.1)
+endif
+
+.PHONY: signoff-1.0 eco-frozen eco eco-source all synth floorplan place cts grt route final gds image clock-report handoff integration signoff \
 	early check check-scripts bench mutant-proofs ci model-test clean-flow FORCE
 .DELETE_ON_ERROR:
 
@@ -244,14 +283,15 @@ $(REPORTS)/final.png: $(RESULTS)/final.def $(ROOT)/flow/layout_image.tcl
 # reports are kept whatever they find, and clock-report then fails on any
 # miss. The fast corner's gate window is an open item (signoff/pending), so
 # that report prints it as open, with its figures.
-clock-report: $(REPORTS)/clock_report_slow.txt $(REPORTS)/clock_report_fast.txt
+clock-report: $(CHECK_REPORTS)/clock_report_slow.txt $(CHECK_REPORTS)/clock_report_fast.txt
 	@! grep -h '^FAIL' $^
 
-$(REPORTS)/clock_report_%.txt: $(RESULTS)/final.def $(ROOT)/scripts/clock_report.py $(SDC_func)
+$(CHECK_REPORTS)/clock_report_%.txt: $(CHECK_RESULTS)/final.def $(ROOT)/scripts/clock_report.py $(SDC_func)
 	$(call clock_report,$<,$*) $(if $(filter fast,$*),--open-window clock_report_gate_window_ff) > $@.new; \
 		status=$$?; cat $@.new; [ $$status -le 1 ] && mv $@.new $@
 
 # HAND-OFF VIEWS
+HANDOFF := $(CHECK_BUILD)/handoff
 # Each timing view is written in a session with one corner loaded, from a
 # copy of the mode's SDC (flow/view_sdc.py) without set_driving_cell and
 # without the reset pins' exceptions. The shift views also time scan_en and
@@ -270,15 +310,15 @@ handoff: $(HANDOFF_VIEWS) $(SRAM_LEFS)
 	$(PYTHON) $(ROOT)/scripts/check_views.py --views $(HANDOFF) --design $(DESIGN) \
 		--plan $(ROOT)/flow/madang_dfe.pins --interface $(ROOT)/doc/interface.rst \
 		--limits $(ROOT)/signoff/$(DESIGN).limits.toml $(addprefix --sram-lef ,$(SRAM_LEFS)) \
-		| tee $(REPORTS)/7_check_views.rpt
+		| tee $(CHECK_REPORTS)/7_check_views.rpt
 
-$(HANDOFF)/$(DESIGN).gds: $(RESULTS)/final.gds $(ROOT)/flow/handoff_gds.py
+$(HANDOFF)/$(DESIGN).gds: $(CHECK_RESULTS)/final.gds $(ROOT)/flow/handoff_gds.py
 	@mkdir -p $(@D)
 	$(KLAYOUT) -zz -rd input_gds=$< -rd output_gds=$@ -rd drop_layers=$(MET5) -r $(ROOT)/flow/handoff_gds.py
 
-$(HANDOFF)/$(DESIGN).v: $(RESULTS)/final.def
+$(HANDOFF)/$(DESIGN).v: $(CHECK_RESULTS)/final.def
 	@mkdir -p $(@D)
-	cp $(RESULTS)/6_final.v $@
+	cp $(CHECK_RESULTS)/6_final.v $@
 
 $(HANDOFF)/$(DESIGN)_func.sdc: $(SDC_func)
 $(HANDOFF)/$(DESIGN)_shift.sdc: $(SDC_shift)
@@ -291,12 +331,12 @@ $(FLOW_WORK)/handoff/%.sdc: $(ROOT)/flow/view_sdc.py FORCE
 	$(PYTHON) $(ROOT)/flow/view_sdc.py --sdc $(SDC_$*) --output $@.new $(VIEW_TIMED_$*)
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(HANDOFF)/$(DESIGN)_%.lib: $(RESULTS)/6_final.odb $(ROOT)/flow/handoff.tcl \
+$(HANDOFF)/$(DESIGN)_%.lib: $(CHECK_RESULTS)/6_final.odb $(ROOT)/flow/handoff.tcl \
 		$(FLOW_WORK)/handoff/func.sdc $(FLOW_WORK)/handoff/shift.sdc
 	@mkdir -p $(@D)
 	$(eval mode := $(firstword $(subst _, ,$*)))
 	$(eval corner := $(if $(findstring ss_,$*),slow,fast))
-	$(PNR_FLOW) run RUN_SCRIPT=$(ROOT)/flow/handoff.tcl RUN_LOG_NAME_STEM=7_handoff_$(mode)_$(corner) \
+	$(CHECK_PNR_FLOW) run RUN_SCRIPT=$(ROOT)/flow/handoff.tcl RUN_LOG_NAME_STEM=7_handoff_$(mode)_$(corner) \
 		HANDOFF_DIR=$(HANDOFF) HANDOFF_MODE=$(mode) HANDOFF_CORNER=$(CORNER_$(corner)) CORNERS=$(corner) \
 		HANDOFF_SDC=$(FLOW_WORK)/handoff/$(mode).sdc > /dev/null
 	test -s $@
@@ -306,12 +346,12 @@ $(HANDOFF)/$(DESIGN)_%.lib: $(RESULTS)/6_final.odb $(ROOT)/flow/handoff.tcl \
 $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).pins $(HANDOFF)/$(DESIGN)_rcmax.spef: $(HANDOFF)/$(DESIGN)_func_$(CORNER_slow).lib
 $(HANDOFF)/$(DESIGN)_rcmin.spef: $(HANDOFF)/$(DESIGN)_func_$(CORNER_fast).lib
 
-$(HANDOFF)/clock_report.txt: $(REPORTS)/clock_report_slow.txt $(REPORTS)/clock_report_fast.txt \
+$(HANDOFF)/clock_report.txt: $(CHECK_REPORTS)/clock_report_slow.txt $(CHECK_REPORTS)/clock_report_fast.txt \
 		$(HANDOFF)/$(DESIGN)_func_$(CORNER_slow).lib $(HANDOFF)/$(DESIGN)_func_$(CORNER_fast).lib
 	@mkdir -p $(@D)
-	cat $(REPORTS)/clock_report_slow.txt $(REPORTS)/clock_report_fast.txt > $@.new
+	cat $(CHECK_REPORTS)/clock_report_slow.txt $(CHECK_REPORTS)/clock_report_fast.txt > $@.new
 	printf '\nEarly and late clock arrival at the reference register, nearest the mean, from which the port budgets count (ns)\n' >> $@.new
-	cat $(foreach corner,slow fast,$(FLOW_WORK)/objects/handoff_arrival_$(CORNER_$(corner)).txt) >> $@.new
+	cat $(foreach corner,slow fast,$(dir $(CHECK_RESULTS))objects/handoff_arrival_$(CORNER_$(corner)).txt) >> $@.new
 	mv $@.new $@
 
 # INTEGRATION CHECK
@@ -321,7 +361,7 @@ $(HANDOFF)/clock_report.txt: $(REPORTS)/clock_report_slow.txt $(REPORTS)/clock_r
 # with the block's pins then feed the supply check and the IR analysis, with
 # the cell loads of a full sign-off run (IR_POWER_RUN). Every part runs before
 # a failure is returned.
-INTEGRATION_WORK := $(BUILD)/integration
+INTEGRATION_WORK := $(CHECK_BUILD)/integration
 
 integration: handoff $(SRAM_LEFS)
 	@mkdir -p $(INTEGRATION_WORK)
@@ -331,9 +371,9 @@ integration: handoff $(SRAM_LEFS)
 		--cell-liberty-dir $(CELL_LIB_DIR) --limits $(ROOT)/signoff/$(DESIGN).limits.toml \
 		--sdc func=$(SDC_func) --sdc shift=$(SDC_shift) --plan-sources $(POWER_SOURCES) \
 		--work $(INTEGRATION_WORK) | tee $(INTEGRATION_WORK)/integration.rpt || status=1; \
-	$(PYTHON) $(ROOT)/scripts/check_supply.py --def $(RESULTS)/final.def $(addprefix --lef ,$(LEFS)) \
+	$(PYTHON) $(ROOT)/scripts/check_supply.py --def $(CHECK_RESULTS)/final.def $(addprefix --lef ,$(LEFS)) \
 		--sources $(INTEGRATION_WORK)/power.toml | tee $(INTEGRATION_WORK)/supply.rpt || status=1; \
-	$(PYTHON) $(ROOT)/scripts/ir_drop.py --tool $(IR_EXE) --def $(RESULTS)/final.def $(addprefix --lef ,$(LEFS)) \
+	$(PYTHON) $(ROOT)/scripts/ir_drop.py --tool $(IR_EXE) --def $(CHECK_RESULTS)/final.def $(addprefix --lef ,$(LEFS)) \
 		--sources $(INTEGRATION_WORK)/power.toml --limits $(ROOT)/signoff/$(DESIGN).limits.toml \
 		--power-report $(IR_POWER_RUN)/report.json --instances $(IR_POWER_RUN)/power/instances.tsv \
 		--corner $(IR_CORNER) --work $(INTEGRATION_WORK)/ir | tee $(INTEGRATION_WORK)/ir.rpt || status=1; \
@@ -342,44 +382,94 @@ integration: handoff $(SRAM_LEFS)
 # ECO 1
 # Release 1.1 is release 1.0's routed database changed by a script. The
 # patches in eco/ apply to a copy of the sources, never to the sources.
-ECO := $(DESIGN)_eco1
-ECO_BUILD := $(ROOT)/build/$(ECO)
-ECO_SOURCE := $(ECO_BUILD)/source
-ECO_PATCHES := $(sort $(wildcard $(ROOT)/eco/*.patch))
-ECO_COPIED := $(shell cd $(ROOT) && find rtl tb model tests scripts design.json -type f)
 
 eco-source: $(ECO_BUILD)/design.json
 
 $(ECO_BUILD)/design.json: $(ECO_PATCHES) $(addprefix $(ROOT)/,$(ECO_COPIED))
 	$(PYTHON) $(ROOT)/scripts/eco_source.py --out $(ECO_SOURCE) --design $@ $(ECO_PATCHES)
 
+# The changed registers' fan-in cones are copied from the patched RTL's
+# netlist into release 1.0's routed database, and the gates that no longer
+# drive anything are swept.
+ECO_SPARE_CELLS ?= 1500                 # logic cells for each spare group
+
+$(ECO_PATCH)/edits.tcl: $(ECO_NETLIST) $(RESULTS)/6_final.odb $(ROOT)/eco/pattern_cones.txt $(ROOT)/scripts/eco_patch.py
+	mkdir -p $(@D)
+	$(PYTHON) $(ROOT)/scripts/eco_patch.py --synth $(ECO_NETLIST) --layout $(RESULTS)/6_final.v \
+		--changes $(ROOT)/eco/pattern_cones.txt --tcl $@ --record $(ECO_PATCH)/record.json
+
+$(ECO_RESULTS)/eco_1_place.odb: $(ECO_PATCH)/edits.tcl $(RESULTS)/6_final.odb $(ROOT)/flow/eco_place.tcl \
+		$(ROOT)/flow/padding.tcl $(REPORTS)/3_scan_chains.rpt
+	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS) $(ECO_FLOW_WORK)/objects
+	cp -r $(FLOW_WORK)/outline.mk $(FLOW_WORK)/lef $(FLOW_WORK)/lib $(FLOW_WORK)/tech $(ECO_FLOW_WORK)/
+	$(ECO_PNR_FLOW) run RUN_SCRIPT=$(ROOT)/flow/eco_place.tcl RUN_LOG_NAME_STEM=eco_1_place \
+		ECO_START_DB=$(RESULTS)/6_final.odb ECO_SDC=$(RESULTS)/6_final.sdc ECO_EDITS=$< \
+		ECO_RESULTS=$(ECO_RESULTS) ECO_SPARE_CELLS=$(ECO_SPARE_CELLS) > /dev/null
+
+$(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/eco_1_place.odb $(ROOT)/flow/eco_route.tcl
+	$(ECO_PNR_FLOW) run RUN_SCRIPT=$(ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=eco_2_route \
+		ECO_RESULTS=$(ECO_RESULTS) ECO_SDC=$(RESULTS)/6_final.sdc > /dev/null
+
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/5_route.odb $(ROOT)/flow/final_cleanup.tcl $(FLOW_WORK)/tech/fill.json
+	$(ECO_PNR_FLOW) do-final PRE_FINAL_REPORT_TCL=$(ROOT)/flow/final_cleanup.tcl
+
+$(ECO_RESULTS)/final.def: $(ECO_RESULTS)/6_final.odb
+	cp $(ECO_RESULTS)/6_final.def $@
+
+$(ECO_RESULTS)/final.gds: $(ECO_RESULTS)/final.def $(ROOT)/flow/gds_pins.py
+	$(ECO_PNR_FLOW) do-gds KLAYOUT_TECH_FILE=$(ECO_FLOW_WORK)/tech/sky130hd.lyt
+	$(KLAYOUT) -zz -rd input_gds=$(ECO_RESULTS)/6_final.gds -rd output_gds=$@ -r $(ROOT)/flow/gds_pins.py
+
+$(ECO_REPORTS)/final.png: $(ECO_RESULTS)/final.def $(ROOT)/flow/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_LEFS="$(LEFS)" LAYOUT_DEF=$(ECO_RESULTS)/final.def \
+		LAYOUT_IMAGE=$@ LAYOUT_WIDTH=1000 $(OPENROAD) -exit -no_init -no_splash \
+		$(ROOT)/flow/layout_image.tcl > $(ECO_LOGS)/6_layout_image.log 2>&1
+
+# The release's chain report with the flops that the ECO adds to each chain.
+$(ECO_REPORTS)/eco_scan_chains.rpt: $(ECO_RESULTS)/eco_1_place.odb $(ROOT)/scripts/eco_chains.py
+	$(PYTHON) $(ROOT)/scripts/eco_chains.py --netlist $(RESULTS)/6_final.v --report $(REPORTS)/3_scan_chains.rpt \
+		--joins $(ECO_REPORTS)/eco_chain_joins.txt --out $@
+
+eco: $(ECO_RESULTS)/final.gds $(ECO_REPORTS)/final.png $(ECO_REPORTS)/eco_scan_chains.rpt
+
+# The [frozen] table lists the gates that the patch sweeps, so it is written
+# again whenever the patch changes, and committed.
+eco-frozen: $(ECO_PATCH)/edits.tcl $(ROOT)/scripts/eco_frozen.py
+	$(PYTHON) $(ROOT)/scripts/eco_frozen.py --record $(ECO_PATCH)/record.json \
+		--start build/$(DESIGN)/flow/results/final.def --out $(ROOT)/signoff/$(ECO).frozen.toml
+
 # SIGN-OFF
 # Everything from the RTL to the GDS, then the sign-off command and the
 # project's own checks. Every part runs before a failure is returned. The
 # sign-off command has a line of its own, so that make -n does not start it.
-SIGNOFF_OUT := $(ROOT)/build/signoff/full
+SIGNOFF_OUT := $(ROOT)/build/signoff/$(if $(filter 1.0,$(RELEASE)),full-1.0,full)
 SIGNOFF_FLAGS ?=                        # --record renews runs/signoff.csv
 
 signoff:
 	$(MAKE) --no-print-directory -f $(ROOT)/Makefile synth
-	$(MAKE) --no-print-directory -f $(ROOT)/Makefile gds image
+	$(MAKE) --no-print-directory -f $(ROOT)/Makefile $(CHECK_LAYOUT)
 	mkdir -p $(dir $(SIGNOFF_OUT)) && rm -f $(SIGNOFF_OUT).failed
-	cd $(ROOT) && signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || touch $(SIGNOFF_OUT).failed
-	for target in check clock-report check-scripts scan-shift xcheck ir; do \
-		$(MAKE) --no-print-directory -f $(ROOT)/Makefile $$target IR_POWER_RUN=$(SIGNOFF_OUT) \
-			SCAN_NETLIST=$(RESULTS)/6_final.v || touch $(SIGNOFF_OUT).failed; \
+	cd $(ROOT) && signoff run signoff/$(CHECK_NAME).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || touch $(SIGNOFF_OUT).failed
+	for target in check clock-report check-scripts scan-shift xcheck ir $(if $(filter 1.1,$(RELEASE)),sdf-sim); do \
+		$(MAKE) --no-print-directory -f $(ROOT)/Makefile $$target RELEASE=$(RELEASE) IR_POWER_RUN=$(SIGNOFF_OUT) \
+			SCAN_NETLIST=$(CHECK_RESULTS)/6_final.v SCAN_REPORT=$(CHECK_CHAINS) XCHECK_ROOT=$(CHECK_SOURCE) \
+			IR_DEF=$(CHECK_RESULTS)/final.def || touch $(SIGNOFF_OUT).failed; \
 	done
-	$(PYTHON) $(ROOT)/scripts/check_floorplan.py --def $(RESULTS)/3_place.def $(addprefix --lef ,$(LEFS)) \
-		--config $(ROOT)/flow/config.mk --pins $(ROOT)/doc/interface.rst || touch $(SIGNOFF_OUT).failed
+	$(PYTHON) $(ROOT)/scripts/check_floorplan.py $(if $(filter 1.1,$(RELEASE)),--final --def $(CHECK_RESULTS)/final.def,--def $(RESULTS)/3_place.def) \
+		$(addprefix --lef ,$(LEFS)) --config $(ROOT)/flow/config.mk --pins $(ROOT)/doc/interface.rst || touch $(SIGNOFF_OUT).failed
 	test ! -e $(SIGNOFF_OUT).failed
+
+# Release 1.0 alone, to its own configuration.
+signoff-1.0:
+	$(MAKE) --no-print-directory -f $(ROOT)/Makefile signoff RELEASE=1.0
 
 # SIGN-OFF BEFORE ROUTING
 early: $(RESULTS)/3_place.odb
 	cd $(ROOT) && signoff run signoff/$(DESIGN).toml --early $(RESULTS)/3_place.def
 
 # OWN CHECKS
-check: $(NETLIST) $(SRAM_LEFS)
-	$(PYTHON) $(ROOT)/scripts/check_gating.py --netlist $(NETLIST) \
+check: $(CHECK_NETLIST) $(SRAM_LEFS)
+	$(PYTHON) $(ROOT)/scripts/check_gating.py --netlist $(CHECK_NETLIST) \
 		$(addprefix --lef ,$(LEFS)) --limit 85
 
 check-scripts:

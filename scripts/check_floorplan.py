@@ -109,6 +109,8 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--pins", required=True, help="interface document with the port table")
+    parser.add_argument("--final", action="store_true",
+                        help="a routed DEF: soft blockages are gone, and spare cells (spare_*) stay off the chains")
     args = parser.parse_args()
 
     design = layout.read_def(args.def_path, args.lef)
@@ -201,7 +203,11 @@ def main():
             if 0 < b[0] - a[2] <= MACRO_SPACING + 1.0 and min(a[3], b[3]) > max(a[1], b[1]):
                 strips.append((f"channel {first} to {second}", (a[2], max(a[1], b[1]), b[0], min(a[3], b[3]))))
     uncovered = [name for name, region in strips if not covered(region)]
-    report.check(not uncovered and bool(strips), f"{len(strips)} strips and channels under soft blockages" + (f"; open: {', '.join(uncovered)}" if uncovered else ""))
+    if args.final:
+        print(f"skip  {len(strips)} strips and channels under soft blockages: the blockages steer placement and "
+              "are not kept in a routed DEF")
+    else:
+        report.check(not uncovered and bool(strips), f"{len(strips)} strips and channels under soft blockages" + (f"; open: {', '.join(uncovered)}" if uncovered else ""))
 
     # PINS
     expected = interface_sides(args.pins)
@@ -274,13 +280,13 @@ def main():
                      f"{label}: {len(members)} registers, farthest {farthest if farthest is None else round(farthest, 1)} um, at most {limit:.0f}")
 
     # SCAN CHAINS
-    check_scan(design, report)
+    check_scan(design, report, args.final)
 
     print(f"{report.failures} failed")
     sys.exit(1 if report.failures else 0)
 
 
-def check_scan(design, report):
+def check_scan(design, report, final=False):
     masters = design.masters
     pins_on = {}
     for net, connections in design.nets.items():
@@ -347,6 +353,10 @@ def check_scan(design, report):
     scan_flops = {name for name, component in components.items() if "SCD" in masters[component.master].pins}
     plain_flops = {name for name, component in components.items()
                    if re.search(r"__e?df\w+_\d+$", component.master) and "SCD" not in masters[component.master].pins}
+    spares = sorted(name for name in plain_flops if final and name.startswith("spare_"))
+    plain_flops -= set(spares)
+    if spares:
+        print(f"note  {len(spares)} spare flops stay off the chains until a fix uses them")
     unscanned = sorted(name for name in plain_flops if "meta" not in name)
     scanned_meta = sorted(name for name in scan_flops if "meta" in name)
     report.check(not unscanned and not scanned_meta,

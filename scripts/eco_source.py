@@ -8,7 +8,7 @@ import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-COPIED = ["rtl", "tb", "model", "tests", "scripts", "design.json"]
+COPIED = ["rtl", "tb", "model", "tests", "scripts", "tools", "design.json"]
 
 
 def prefixed(design, prefix):

@@ -1,4 +1,4 @@
-include = ["signoff/madang_dfe_eco1.limits.toml", "signoff/madang_dfe.power.toml"]
+include = ["signoff/madang_dfe_eco1.limits.toml", "signoff/madang_dfe.power.toml", "signoff/madang_dfe_eco1.frozen.toml"]
 design = "build/madang_dfe_eco1/design.json"   # the patched copy of the sources (make eco-source)
 
 [files]
@@ -129,4 +129,5 @@ modes = ["shift"]
 from = ["rst_core_n"]
 to = ["u_regs.u_frontend.u_core_reset_hold.*"]
 reason = "test mode takes the core reset pin past its reset_sync, straight to the front end's hold pair"
+
 
