@@ -13,3 +13,13 @@ PNR_FLOW = cd $(FLOW_WORK) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makef
 # The grid check takes each part of a supply net that has a pin of the block
 # as fed. Each SRAM is such a part, fed by the chip from met5.
 export GRID_CHECK_ARGS := -fed_at_ports
+
+# ECO
+# The ECO's stages run in a flow folder of their own, from release 1.0's
+# routed database.
+ECO_FLOW_WORK = $(ROOT)/build/madang_dfe_eco1/flow
+ECO_PNR_FLOW = cd $(ECO_FLOW_WORK) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(ROOT)/flow/config.mk FLOW_WORK=$(ECO_FLOW_WORK) \
+	SYNTH_NETLIST_FILES=$(NETLIST) SDC_FILE=$(SDC) \
+	WORK_HOME=$(ECO_FLOW_WORK) RESULTS_DIR=$(ECO_FLOW_WORK)/results LOG_DIR=$(ECO_FLOW_WORK)/logs \
+	REPORTS_DIR=$(ECO_FLOW_WORK)/reports OBJECTS_DIR=$(ECO_FLOW_WORK)/objects
