@@ -242,3 +242,42 @@ and 0.33 ns setup uncertainty.
 The placed design at ss_100C_1v60, with scan flops, clock gates, OCV and
 uncertainty in, must have a worst setup slack no worse than -0.56 ns (5% of the
 period) before routing is judged.
+
+Spare cells
+-----------
+
+Release 1.1 places spare cells for later metal-only fixes. Since the ECO of 1.1
+changes the base layers anyway, they cost no extra mask. A group holds the
+cells that a fix of a few gates usually needs, with its inputs tied low to the
+group's own ``conb_1`` and its outputs open:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - area (um2)
+   * - 2 ``nand2_2``, 2 ``nor2_2``, 2 ``inv_2``
+     - 32.5
+   * - 1 ``mux2_2``, 2 ``buf_4``
+     - 26.3
+   * - 1 ``dfrtp_1``, 1 ``dlclkp_1``
+     - 42.5
+   * - 1 ``conb_1`` (tie)
+     - 3.8
+   * - group
+     - 105.1
+
+The gates and the tie cell are dont_touch, so that repair never takes or
+removes them. The flop and the clock gate stay free, because a dont_touch flop
+stops a later clock tree build.
+
+We place one group for every 1,500 logic cells (``ECO_SPARE_CELLS``). The
+logic is counted in bins of 200 um, and each bin gets its rounded share at the
+mean place of its cells, so the groups follow the cells, not the area. With the
+49,500 logic cells of 1.1 this gives 28 groups, 336 cells and 2,943 um2, 0.7%
+of the cells and 0.6% of the logic area. The densest bins hold 2,000 to 2,300
+cells, and those of 2,250 or more get two groups, 40 um apart. A fix in the logic core then finds a
+group within about 150 um, a route of well under 0.1 ns at the slow corner
+from a ``buf_4``. Bins under 750 cells (the converter receivers at the west
+edge, the ancillary stages, 82 of the 109 bins) get none, and a fix there uses
+the nearest group of the core. The places are listed in :doc:`integration`.

@@ -250,6 +250,23 @@ proc nearest {inst candidates} {
   return $best
 }
 
+# A flop that joins a leaf sits among the leaf's sinks, so that the leaf
+# wire does not stretch toward the flop's logic.
+proc sink_centre {net} {
+  set x 0
+  set y 0
+  set count 0
+  foreach iterm [$net getITerms] {
+    if { [$iterm getIoType] eq "INPUT" } {
+      lassign [centre [$iterm getInst]] sx sy
+      incr x $sx
+      incr y $sy
+      incr count
+    }
+  }
+  return [list [expr {$x / $count}] [expr {$y / $count}]]
+}
+
 foreach name $new_registers {
   set inst [find_inst $name]
   set module [module_of $name]
@@ -262,7 +279,10 @@ foreach name $new_registers {
     [$inst findITerm $pin] connect $net
     touch $net
   }
-  utl::info FLW 806 "$name takes the clock [[[$reference findITerm CLK] getNet] getName] of [$reference getName]."
+  set leaf [[$inst findITerm CLK] getNet]
+  lassign [sink_centre $leaf] x y
+  $inst setLocation $x $y
+  utl::info FLW 806 "$name takes the clock [$leaf getName] of [$reference getName]."
 }
 
 # LEAF COPIES
@@ -281,28 +301,27 @@ dict for {module flops} $leaf_groups {
   set output [driver_of $leaf]
   set buffer [$output getInst]
   set input [[$buffer findITerm A] getNet]
-  set copy [odb::dbInst_create $block [$buffer getMaster] eco1_clock_leaf_$leaf_index]
+  # A small copy beside the original adds little load to the net above, so
+  # the other leaves keep their delay.
+  set kind [expr {[string match *clkinv* [[$buffer getMaster] getName]] ? "clkinv" : "clkbuf"}]
+  set copy [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__${kind}_4] eco1_clock_leaf_$leaf_index]
   set net [odb::dbNet_create $block eco1_clknet_$leaf_index]
   $net setSigType CLOCK
   with_touch [list $input] {
     [$copy findITerm A] connect $input
   }
   [$copy findITerm [[$output getMTerm] getName]] connect $net
-  set x 0
-  set y 0
   foreach flop $flops {
     [$flop findITerm CLK] connect $net
-    lassign [centre $flop] fx fy
-    incr x $fx
-    incr y $fy
   }
-  $copy setLocation [expr {$x / [llength $flops]}] [expr {$y / [llength $flops]}]
+  lassign [centre $buffer] x y
+  $copy setLocation $x $y
   $copy setPlacementStatus PLACED
   $copy setDoNotTouch 1
   touch $input
   touch $net
   lappend new_cells $copy
-  utl::info FLW 812 "[llength $flops] flops of $module on a copy of [$buffer getName] ([[$buffer getMaster] getName])."
+  utl::info FLW 812 "[llength $flops] flops of $module on [[$copy getMaster] getName], a copy of [$buffer getName] ([[$buffer getMaster] getName])."
   incr leaf_index
 }
 

@@ -131,3 +131,25 @@ to = ["u_regs.u_frontend.u_core_reset_hold.*"]
 reason = "test mode takes the core reset pin past its reset_sync, straight to the front end's hold pair"
 
 
+
+# ECO GOALS
+# Added: the patch's 857 copied gates, 38 flops and 2 leaf copies, and 28
+# spare groups of 12 cells, at least 1,233; repair may add buffers up to three
+# quarters of the copied gates, since the copies come without synthesis's
+# buffers, so at most 1,900. Removed: the 606 gates that the patch sweeps.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+min = 1233
+max = 1900
+
+[[goal]]
+figure = "cells_removed"
+min = 606
+max = 606
+
+[[goal]]
+figure = "nets_rerouted"
