@@ -9,6 +9,7 @@ PYTHON ?= python3
 SCAN_NETLIST ?= $(SIM_ROOT)/build/madang_dfe/flow/results/3_place.v
 SCAN_REPORT ?= $(SIM_ROOT)/build/madang_dfe/flow/reports/3_scan_chains.rpt
 XCHECK_NETLIST ?= $(SCAN_NETLIST)
+XCHECK_ROOT ?= $(SIM_ROOT)                # a patched copy of the sources checks its own RTL
 
 .PHONY: scan-shift xcheck sim-run sdf-run sdf-sim
 
@@ -17,8 +18,8 @@ scan-shift:
 
 xcheck:
 	status=0; \
-	$(PYTHON) $(SIM_ROOT)/scripts/xcheck.py || status=1; \
-	$(PYTHON) $(SIM_ROOT)/scripts/xcheck.py --netlist $(XCHECK_NETLIST) || status=1; \
+	$(PYTHON) $(XCHECK_ROOT)/scripts/xcheck.py || status=1; \
+	$(PYTHON) $(XCHECK_ROOT)/scripts/xcheck.py --netlist $(XCHECK_NETLIST) || status=1; \
 	exit $$status
 
 # SIMULATOR
