@@ -83,7 +83,7 @@ else
 $(error RELEASE is 1.0 or 1.1)
 endif
 
-.PHONY: signoff-1.0 eco-frozen eco eco-source all synth floorplan place cts grt route final gds image clock-report handoff integration signoff \
+.PHONY: eco-function signoff-1.0 eco-frozen eco eco-source all synth floorplan place cts grt route final gds image clock-report handoff integration signoff \
 	early check check-scripts bench mutant-proofs ci model-test clean-flow FORCE
 .DELETE_ON_ERROR:
 
@@ -490,15 +490,23 @@ mutant-proofs:
 	exit $$status
 
 # CONTINUOUS INTEGRATION
-# Function first, then the flow through placement, the early constraint run on
+# Function first, for release 1.0 and for the ECO's patched copy, then the
+# flow through placement, the early constraint run on
 # the placed DEF and the proof that the placed netlist equals the RTL.
 ci: tools-present model-test check-scripts bench mutant-proofs
 	cd $(ROOT) && signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants \
 		--out $(ROOT)/build/signoff/ci-function
-	$(MAKE) --no-print-directory -f $(ROOT)/Makefile check place
+	$(MAKE) --no-print-directory -f $(ROOT)/Makefile eco-function
+	$(MAKE) --no-print-directory -f $(ROOT)/Makefile check place RELEASE=1.0
 	cd $(ROOT) && signoff run signoff/$(DESIGN).toml --early $(RESULTS)/3_place.def \
 		--out $(ROOT)/build/signoff/ci-early
 	$(MAKE) --no-print-directory -f $(ROOT)/Makefile equivalence EQ_NETLIST=$(RESULTS)/3_place.v EQ_SCAN=1
+
+# The ECO's function checks on the patched copy of the sources.
+eco-function: eco-source
+	cd $(ECO_SOURCE) && $(PYTHON) model/test_model.py
+	cd $(ROOT) && signoff run signoff/$(ECO).toml --only lock,design,bench,coverage,mutants \
+		--out $(ROOT)/build/signoff/ci-eco1-function
 
 model-test:
 	cd $(ROOT) && $(PYTHON) model/test_model.py
