@@ -191,3 +191,193 @@ record beside each row gives the paths, the diagnosis and what followed.
      - 0 (sign-off drc)
      - 48,773 placed, 513,912 um2 of cells
      - ``r14_release.rst``
+   * - r15a
+     - release 1.0 layout in ``build/``
+     - sign-off ``--only slack`` (``reset_sdf``), SPEF for the SDF runs
+     - +0.617 (sign-off)
+     - 0.000
+     - +0.113 (sign-off)
+     -
+     -
+     - slack 48 of 48, 130 s
+     - ``r15_reset_finding.rst``
+   * - r15b
+     - ``42d0c96`` RTL, bench as released and patched
+     - RTL in the simulator and in Verilator, ``reset_core``
+     - not judged
+     -
+     -
+     -
+     -
+     - pass with both benches in both, all 11 runs pass patched
+     - ``r15_reset_finding.rst``
+   * - r15c
+     - release 1.0 netlists in ``build/``, bench as released
+     - synthesized netlist, unit delay, ``reset_core``
+     - not judged
+     -
+     -
+     -
+     -
+     - FAIL, anc_out_valid is 1 within two cycles of the core reset (41886.684 ns), 2.5 s
+     - ``r15_reset_finding.rst``
+   * - r15d
+     - release 1.0 netlists in ``build/``, bench with ``8757a41``'s patch
+     - synthesized netlist, unit delay, ``reset_core``, ``+reset_delay_ns=2``
+     - not judged
+     -
+     -
+     -
+     -
+     - pass, 2.5 s
+     - ``r15_reset_finding.rst``
+   * - r15e
+     - release 1.0 netlists in ``build/``, bench as released
+     - routed netlist (``6_final.v``), unit delay, ``reset_core``
+     - not judged
+     -
+     -
+     -
+     -
+     - FAIL, the same failure as r15c, 2.8 s
+     - ``r15_reset_finding.rst``
+   * - r15f
+     - release 1.0 netlists in ``build/``, bench with ``8757a41``'s patch
+     - routed netlist (``6_final.v``), unit delay, ``reset_core``, ``+reset_delay_ns=2``
+     - not judged
+     -
+     -
+     -
+     -
+     - pass, 2.4 s
+     - ``r15_reset_finding.rst``
+   * - r15g
+     - release 1.0 netlists in ``build/``, bench as released
+     - routed netlist (sign-off export), SDF at ss_100C_1v60, ``reset_core``
+     - not judged
+     -
+     -
+     -
+     -
+     - FAIL, 16,919 failures (core inputs taken a cycle early), 71 s
+     - ``r15_reset_finding.rst``
+   * - r15h
+     - release 1.0 netlists in ``build/``, bench with ``8757a41``'s patch
+     - as r15g, ``+reset_delay_ns`` left at 0
+     - not judged
+     -
+     -
+     -
+     -
+     - FAIL, 5 failures at 3 of 6 core resets (valid high at an edge 6.4 to 7.2 ns after the fall), 75 s
+     - ``r15_reset_finding.rst``
+   * - r15i
+     - release 1.0 netlists in ``build/``, bench with ``8757a41``'s patch
+     - as r15g
+     - not judged
+     -
+     -
+     -
+     -
+     - pass, 64 s
+     - ``r15_reset_finding.rst``
+   * - r15j
+     - release 1.0 netlists in ``build/``, bench as released
+     - routed netlist (sign-off export), SDF at ff_n40C_1v95, ``reset_core``
+     - not judged
+     -
+     -
+     -
+     -
+     - pass (no fall of seed 1 within 2.5 ns before an edge with the valid high), 59 s
+     - ``r15_reset_finding.rst``
+   * - r15k
+     - release 1.0 netlists in ``build/``, bench with ``8757a41``'s patch
+     - as r15j
+     - not judged
+     -
+     -
+     -
+     -
+     - pass, 64 s
+     - ``r15_reset_finding.rst``
+   * - r15l
+     - release 1.0 netlists in ``build/``, bench as released
+     - routed netlist (sign-off export), SDF at both corners, ``reset_adc0``, ``reset_adc1``, ``reset_reg``
+     - not judged
+     -
+     -
+     -
+     -
+     - FAIL at ss (7,418, 7,418 and 8,596 failures, inputs a cycle early), pass at ff, 16 to 23 s each
+     - ``r15_reset_finding.rst``
+   * - r15m
+     - release 1.0 netlists in ``build/``, bench with ``8757a41``'s patch
+     - as r15l
+     - not judged
+     -
+     -
+     -
+     -
+     - pass, 17 to 26 s each
+     - ``r15_reset_finding.rst``
+   * - r15n
+     - release 1.0 netlists in ``build/``, bench with ``8757a41``'s patch
+     - ``make sdf-sim``, both corners
+     - not judged
+     -
+     -
+     -
+     -
+     - pass, 95 s for ``reset_core``, 162 s with the three other reset runs
+     - ``r15_reset_finding.rst``
+   * - r15o
+     - release 1.0 netlists in ``build/``, bench as released
+     - ``make sdf-sim``, both corners
+     - not judged
+     -
+     -
+     -
+     -
+     - FAIL at ss, exit 2, 98 s
+     - ``r15_reset_finding.rst``
+   * - r15p
+     - release 1.0 netlists in ``build/``, bench with ``8757a41``'s patch
+     - ``make sdf-sim`` with no SPEF in ``SDF_SPEF_DIR``
+     - not judged
+     -
+     -
+     -
+     -
+     - FAIL, no SPEF at either corner, 0.4 s
+     - ``r15_reset_finding.rst``
+   * - r15q
+     - release 1.0 netlists in ``build/``, bench with ``8757a41``'s patch
+     - ``make sdf-sim`` with ``SDF_NETLIST`` set to ``6_final.v``
+     - not judged
+     -
+     -
+     -
+     -
+     - FAIL, 1,945 timer warnings on the 477 antenna diodes that ``6_final.v`` leaves out, 29 s
+     - ``r15_reset_finding.rst``
+   * - r15r
+     - release 1.0 netlists in ``build/``, bench with ``8757a41``'s patch
+     - ``make sdf-run`` with the export's SDF on ``6_final.v``
+     - not judged
+     -
+     -
+     -
+     -
+     - FAIL, annotation incomplete (477 wires unresolved) although the bench passed, 70 s
+     - ``r15_reset_finding.rst``
+   * - r15s
+     - ``42d0c96`` RTL with ``reset_sync.sv`` lacking the reset of ``sync``
+     - RTL in the simulator, ``reset_core``, both benches
+     - not judged
+     -
+     -
+     -
+     -
+     - FAIL with both, 5 failures each (the late reset is still caught)
+     - ``r15_reset_finding.rst``
