@@ -83,7 +83,7 @@ else
 $(error RELEASE is 1.0 or 1.1)
 endif
 
-.PHONY: eco-function signoff-1.0 eco-frozen eco eco-source all synth floorplan place cts grt route final gds image clock-report handoff integration signoff \
+.PHONY: supply eco-function signoff-1.0 eco-frozen eco eco-source all synth floorplan place cts grt route final gds image clock-report handoff integration signoff \
 	early check check-scripts bench mutant-proofs ci model-test clean-flow FORCE
 .DELETE_ON_ERROR:
 
@@ -444,16 +444,23 @@ eco-frozen: $(ECO_PATCH)/edits.tcl $(ROOT)/scripts/eco_frozen.py
 # sign-off command has a line of its own, so that make -n does not start it.
 SIGNOFF_OUT := $(ROOT)/build/signoff/$(if $(filter 1.0,$(RELEASE)),full-1.0,full)
 SIGNOFF_FLAGS ?=                        # --record renews runs/signoff.csv
+# The bench's reset runs with the delays of the sign-off extraction, at both
+# corners. Release 1.0's bench takes the reset sampling fix that 1.1 carries.
+SDF_SIGNOFF_TESTS := reset_core reset_adc0 reset_adc1 reset_reg
 
 signoff:
 	$(MAKE) --no-print-directory -f $(ROOT)/Makefile synth
 	$(MAKE) --no-print-directory -f $(ROOT)/Makefile $(CHECK_LAYOUT)
 	mkdir -p $(dir $(SIGNOFF_OUT)) && rm -f $(SIGNOFF_OUT).failed
 	cd $(ROOT) && signoff run signoff/$(CHECK_NAME).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || touch $(SIGNOFF_OUT).failed
-	for target in check clock-report check-scripts scan-shift xcheck ir $(if $(filter 1.1,$(RELEASE)),sdf-sim); do \
+	for target in check clock-report check-scripts scan-shift xcheck supply ir sdf-sim; do \
 		$(MAKE) --no-print-directory -f $(ROOT)/Makefile $$target RELEASE=$(RELEASE) IR_POWER_RUN=$(SIGNOFF_OUT) \
 			SCAN_NETLIST=$(CHECK_RESULTS)/6_final.v SCAN_REPORT=$(CHECK_CHAINS) XCHECK_ROOT=$(CHECK_SOURCE) \
-			IR_DEF=$(CHECK_RESULTS)/final.def || touch $(SIGNOFF_OUT).failed; \
+			IR_DEF=$(CHECK_RESULTS)/final.def SDF_NETLIST=$(SIGNOFF_OUT)/layout/final.v \
+			SDF_SPEF_DIR=$(SIGNOFF_OUT)/parasitics SDF_SOURCE=$(CHECK_SOURCE) SDF_TESTS="$(SDF_SIGNOFF_TESTS)" \
+			SDF_WORK=$(CHECK_BUILD)/checks/sdf_sim \
+			$(if $(filter 1.0,$(RELEASE)),SDF_PATCH=$(ROOT)/eco/05_tb_reset_sampling.patch) \
+			|| touch $(SIGNOFF_OUT).failed; \
 	done
 	$(PYTHON) $(ROOT)/scripts/check_floorplan.py $(if $(filter 1.1,$(RELEASE)),--final --def $(CHECK_RESULTS)/final.def,--def $(RESULTS)/3_place.def) \
 		$(addprefix --lef ,$(LEFS)) --config $(ROOT)/flow/config.mk --pins $(ROOT)/doc/interface.rst || touch $(SIGNOFF_OUT).failed
@@ -471,6 +478,12 @@ early: $(RESULTS)/3_place.odb
 check: $(CHECK_NETLIST) $(SRAM_LEFS)
 	$(PYTHON) $(ROOT)/scripts/check_gating.py --netlist $(CHECK_NETLIST) \
 		$(addprefix --lef ,$(LEFS)) --limit 85
+
+# The supply check that stands in for the command's grid, macro and LVS
+# supply rows, fed at the met5 crossings of signoff/madang_dfe.power.toml.
+supply: $(CHECK_RESULTS)/final.def $(SRAM_LEFS)
+	$(PYTHON) $(ROOT)/scripts/check_supply.py --def $(CHECK_RESULTS)/final.def $(addprefix --lef ,$(LEFS)) \
+		--sources $(POWER_SOURCES)
 
 check-scripts:
 	$(PYTHON) $(ROOT)/scripts/run_cases.py $(ROOT)/tests/cases

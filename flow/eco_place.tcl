@@ -129,6 +129,25 @@ set start_cells [lmap inst [$block getInsts] {
   set inst
 }]
 
+# Every start cell must keep its place; each step below is checked.
+set start_places [dict create]
+foreach inst $start_cells {
+  dict set start_places [$inst getName] [$inst getLocation]
+}
+
+proc check_start_places {step} {
+  global start_cells start_places
+  set moved {}
+  foreach inst $start_cells {
+    if { [$inst getLocation] ne [dict get $start_places [$inst getName]] } {
+      lappend moved [$inst getName]
+    }
+  }
+  if { [llength $moved] > 0 } {
+    utl::error FLW 813 "$step moved [llength $moved] start cells, such as [lrange $moved 0 4]."
+  }
+}
+
 # NEW REGISTERS
 # A new flop takes the clock, reset and scan enable of the nearest flop of
 # its module. Stream flops avoid the leaf nets that clock the port registers,
@@ -412,6 +431,7 @@ proc lock_cells {cells status} {
 
 lock_cells $start_cells LOCKED
 detailed_placement
+check_start_places "legalizing the new cells"
 
 # REPAIR
 # The copied cones come without buffers. Start cells are dont_touch while the
@@ -425,8 +445,11 @@ foreach inst $start_cells {
 }
 estimate_parasitics -placement
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+check_start_places "repair_design"
 repair_timing -setup -setup_margin 0.2 -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
+check_start_places "setup repair"
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+check_start_places "hold repair"
 foreach inst $held {
   $inst setDoNotTouch 0
 }
@@ -440,6 +463,7 @@ set new_cells [lmap inst [$block getInsts] {
   set inst
 }]
 detailed_placement
+check_start_places "legalizing the repair"
 lock_cells $start_cells PLACED
 report_worst_slack -max -digits 3
 
@@ -527,6 +551,7 @@ utl::info FLW 809 [format "%d spare groups of %d cells for %d logic cells, one g
 
 lock_cells [concat $start_cells $new_cells] LOCKED
 detailed_placement
+check_start_places "legalizing the spare cells"
 lock_cells [concat $start_cells $new_cells] PLACED
 foreach inst $spare_cells {
   foreach iterm [$inst getITerms] {
@@ -564,6 +589,7 @@ utl::info FLW 810 "$rerouted nets routed again."
 # global routes do, so timing is repaired once more on the routes.
 estimate_parasitics -global_routing
 global_route -start_incremental
+lock_cells $start_cells LOCKED
 foreach inst $start_cells {
   if { ![$inst isDoNotTouch] } {
     $inst setDoNotTouch 1
@@ -571,7 +597,9 @@ foreach inst $start_cells {
   }
 }
 repair_timing -setup -setup_margin 0.1 -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
+check_start_places "setup repair on global routes"
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+check_start_places "hold repair on global routes"
 foreach inst $held {
   $inst setDoNotTouch 0
 }
@@ -580,8 +608,8 @@ set all_new [lmap inst [$block getInsts] {
   if { [dict exists $start_names [$inst getName]] } continue
   set inst
 }]
-lock_cells $start_cells LOCKED
 detailed_placement
+check_start_places "legalizing the repair on global routes"
 lock_cells $start_cells PLACED
 foreach inst $all_new {
   foreach iterm [$inst getITerms] {

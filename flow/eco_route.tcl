@@ -21,8 +21,21 @@ for {set round 0} {$round < 3} {incr round} {
   if { $violations == 0 } {
     break
   }
+  # only the new diodes may move
+  set placed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [$inst getPlacementStatus] eq "PLACED" } {
+      lappend placed $inst
+    }
+  }
   repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+  foreach inst $placed {
+    $inst setPlacementStatus LOCKED
+  }
   detailed_placement
+  foreach inst $placed {
+    $inst setPlacementStatus PLACED
+  }
   detailed_route {*}$::env(DETAILED_ROUTE_ARGS) -output_drc $::env(REPORTS_DIR)/eco_2_route_drc_$round.rpt
 }
 

@@ -59,15 +59,16 @@ def write_sdf(args, corner, work):
 
 def bench_sources(args, work):
     """The bench's files as design.json lists them, from a patched copy when a patch is given."""
-    design = json.loads((ROOT / "design.json").read_text())
+    source = args.source_root
+    design = json.loads((source / "design.json").read_text())
     bench = design["bench"]
-    base = ROOT
+    base = source
     if args.patch:
         base = work / "patched"
         if base.exists():
             shutil.rmtree(base)
         for folder in bench["inc"]:
-            shutil.copytree(ROOT / folder, base / folder)
+            shutil.copytree(source / folder, base / folder)
         result = subprocess.run(["patch", "-p1", "--batch", "--forward", "-d", str(base), "-i", str(args.patch)],
                                 capture_output=True, text=True)
         print(result.stdout.rstrip())
@@ -118,6 +119,8 @@ def main():
     parser.add_argument("--corner", action="append", choices=sorted(SRAM_VIEW), help="default: both")
     parser.add_argument("--test", action="append", help="a run of the bench by its test name (default: reset_core)")
     parser.add_argument("--patch", help="a bench patch, applied to a copy of tb/ with patch -p1")
+    parser.add_argument("--source-root", default=".",
+                        help="the sources whose design.json and bench run, such as the ECO's patched copy")
     parser.add_argument("--sdc", default="constraints/madang_dfe.sdc")
     parser.add_argument("--sram-lib-dir", default="build/madang_dfe/flow/lib")
     parser.add_argument("--top", default="madang_dfe")
@@ -133,6 +136,7 @@ def main():
     args.sram_lib_dir = resolve(args.sram_lib_dir)
     args.work = resolve(args.work)
     args.patch = resolve(args.patch) if args.patch else None
+    args.source_root = resolve(args.source_root)
     args.corner = args.corner or ["ss_100C_1v60", "ff_n40C_1v95"]
     args.test = args.test or ["reset_core"]
     if not args.netlist.is_file():
