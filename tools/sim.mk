@@ -80,11 +80,12 @@ SDF_CORNERS ?= ss_100C_1v60 ff_n40C_1v95
 SDF_TESTS ?= reset_core
 SDF_PATCH ?=
 SDF_WORK ?= $(SIM_ROOT)/build/checks/sdf_sim
+SDF_SOURCE ?= $(SIM_ROOT)
 
 sdf-sim:
 	$(PYTHON) $(SIM_ROOT)/scripts/sdf_sim.py --netlist $(SDF_NETLIST) --spef-dir $(SDF_SPEF_DIR) \
 	    $(addprefix --corner ,$(SDF_CORNERS)) $(addprefix --test ,$(SDF_TESTS)) \
-	    $(if $(SDF_PATCH),--patch $(SDF_PATCH)) --work $(SDF_WORK)
+	    $(if $(SDF_PATCH),--patch $(SDF_PATCH)) --source-root $(SDF_SOURCE) --work $(SDF_WORK)
 
 # An include ahead of the first rule of the Makefile must not set its default goal.
 .DEFAULT_GOAL := $(SIM_DEFAULT_GOAL)
