@@ -37,7 +37,7 @@ $(SYNTH_DIR)/$(SYNTH_TOP).v: design.json $(SYNTH_RTL) $(SYNTH_SDC) tools/synth.t
 # ECO NETLIST
 # The patched copy of the sources synthesizes with the same script and views as release 1.0.
 ECO_SYNTH_DIR := $(abspath build/madang_dfe_eco1/synth)
-ECO_SYNTH_DESIGN := build/madang_dfe_eco1/design.json
+ECO_SYNTH_DESIGN := $(abspath build/madang_dfe_eco1/design.json)
 
 .PHONY: eco-synth
 eco-synth: $(ECO_SYNTH_DIR)/$(SYNTH_TOP).v
