@@ -344,6 +344,44 @@ dict for {module flops} $leaf_groups {
   incr leaf_index
 }
 
+# SCAN ENABLE COPIES
+# The scan enable's nets are held, so repair cannot buffer them. A group of
+# eight flops or more takes a copy of its reference flop's scan enable driver,
+# fed from the same net, as its clock takes a leaf copy.
+set enable_index 0
+dict for {module flops} $leaf_groups {
+  if { [llength $flops] < 8 } {
+    continue
+  }
+  set enable [[[lindex $flops 0] findITerm SCE] getNet]
+  set output [driver_of $enable]
+  if { $output eq "NULL" } {
+    continue
+  }
+  set driver [$output getInst]
+  set input [[$driver findITerm A] getNet]
+  set copy [odb::dbInst_create $block [$driver getMaster] eco1_scan_enable_$enable_index]
+  set net [odb::dbNet_create $block eco1_scan_enable_net_$enable_index]
+  with_touch [list $input] {
+    [$copy findITerm A] connect $input
+  }
+  [$copy findITerm [[$output getMTerm] getName]] connect $net
+  foreach flop $flops {
+    with_touch [list $enable] {
+      [$flop findITerm SCE] connect $net
+    }
+  }
+  lassign [centre $driver] x y
+  $copy setLocation $x $y
+  $copy setPlacementStatus PLACED
+  touch $input
+  touch $enable
+  touch $net
+  lappend new_cells $copy
+  utl::info FLW 814 "[llength $flops] flops of $module on a copy of scan enable driver [$driver getName] ([[$driver getMaster] getName])."
+  incr enable_index
+}
+
 # SCAN CHAINS
 # The new flops of a module join the chain of the nearest flop of that module,
 # ordered from west to east, between that flop and its successor.
@@ -624,6 +662,7 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
+report_check_types -max_slew -max_capacitance -violators
 report_tns -digits 3
 report_checks -path_delay max -group_path_count 5 -format end -digits 3
 
