@@ -381,3 +381,45 @@ record beside each row gives the paths, the diagnosis and what followed.
      -
      - FAIL with both, 5 failures each (the late reset is still caught)
      - ``r15_reset_finding.rst``
+   * - r16a
+     - ``fbe0e72``, copy of ``make eco-source``
+     - sign-off ``--only lock,design,bench,coverage,mutants`` (``eco1-function``)
+     - not judged
+     -
+     -
+     -
+     -
+     - mutants 30/30, control 18/20 with the probe bench, 29/30 and 16/20 by the design's bench; 1 of 1 in the
+       new logic; lines 99.6%, branches 98.0%; 2 min 44 s
+     - ``r16_pattern_bench.rst``
+   * - r16b
+     - ``fbe0e72``'s patches on a scratch copy
+     - sign-off ``--only mutants --seed 2`` and ``--seed 3``
+     - not judged
+     -
+     -
+     -
+     -
+     - no mutant in the new logic; all 86.7% and 83.3% (FAIL) by the design's bench, survivors in release 1.0's
+       logic
+     - ``r16_pattern_bench.rst``
+   * - r16c
+     - ``fbe0e72``'s patches, one fault each in the pattern logic, assertions out
+     - whole bench in the simulator, 24 faults
+     - not judged
+     -
+     -
+     -
+     -
+     - 19 caught; 4 equivalent at the ports, bit 15 of the count not reached
+     - ``r16_pattern_bench.rst``
+   * - r16d
+     - ``fbe0e72``'s patches with 7 broken copies of the RTL patch
+     - each pattern test alone in the simulator
+     - not judged
+     -
+     -
+     -
+     -
+     - every pattern test fails on at least one copy
+     - ``r16_pattern_bench.rst``
