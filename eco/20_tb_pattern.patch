@@ -1,18 +1,19 @@
---- a/design.json	2026-12-20 20:52:50.854187430 +0000
-+++ b/design.json	2026-12-20 20:52:50.856839504 +0000
+diff -ruN a/design.json b/design.json
+--- a/design.json	2026-12-20 21:02:05.473091385 +0000
++++ b/design.json	2026-12-20 21:02:13.980697223 +0000
 @@ -90,7 +90,8 @@
        "+test=reset_core",
        "+test=reset_adc0",
        "+test=reset_adc1",
 -      "+test=reset_reg"
 +      "+test=reset_reg",
-+      "+test=pattern_mode,pattern_idle,pattern_reset_core,pattern_reset_adc,pattern_reset_reg"
++      "+test=pattern_mode,pattern_idle,pattern_reset_core,pattern_reset_adc,pattern_reset_reg,pattern_wrap"
      ]
    },
    "spec": "doc/specification.rst",
 diff -ruN a/tb/README.rst b/tb/README.rst
---- a/tb/README.rst	2026-12-20 20:52:50.853963691 +0000
-+++ b/tb/README.rst	2026-12-20 20:52:50.856448662 +0000
+--- a/tb/README.rst	2026-12-20 21:02:05.470733882 +0000
++++ b/tb/README.rst	2026-12-20 21:02:13.976928770 +0000
 @@ -32,6 +32,23 @@
  of 100 ns and the read side's pattern of four and five cycles slips by a
  cycle now and then.
@@ -42,15 +43,15 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  ns, with phases drawn from the seed.
  
 +``+test`` also takes several names joined by commas, which then run in turn
-+after one bring-up. Sign-off allows twelve runs of a bench, so the five
++after one bring-up. Sign-off allows twelve runs of a bench, so the six
 +pattern tests of release 1.1 share one run of ``design.json``,
-+``+test=pattern_mode,pattern_idle,pattern_reset_core,pattern_reset_adc,pattern_reset_reg``.
++``+test=pattern_mode,pattern_idle,pattern_reset_core,pattern_reset_adc,pattern_reset_reg,pattern_wrap``.
 +Each of them also runs alone.
 +
  Two more settings serve netlists with delays. Both are 0 by default, which is
  exact for the RTL and for netlists without delays.
  
-@@ -149,6 +172,34 @@
+@@ -149,6 +172,37 @@
         read, each followed by a write raised during the reset or in the
         first ``clk_reg`` cycle after it. ``MEM_ADDR`` and the words show each access performed once or not
         at all, and the second with its own fields. The streams run on.
@@ -82,10 +83,13 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +     - Eight register resets at random points of a ``CONTROL`` write that changes one or both bits, the
 +       read-back raised during the reset or in the first cycle after it. ``CONTROL`` reads the old or the
 +       written value, and the streams follow it with at most one change.
++   * - ``pattern_wrap``
++     - Both bits set and a window of 300,000 cycles, about 66,600 pattern samples a channel, so that the
++       count wraps from 65535 to 0 and its bit 15 is reached. The watchdog of this run is 3.5 ms longer.
  
  Probe bench
  -----------
-@@ -292,6 +343,10 @@
+@@ -292,6 +346,10 @@
    sweep covers it statistically, two cycles a step with the converter phase
    drifting.
  * Saturation of HB1 and HB2, which 12-bit input cannot reach.
@@ -97,8 +101,8 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  Known survivors
  ---------------
 diff -ruN a/tb/dfe_reference_pkg.sv b/tb/dfe_reference_pkg.sv
---- a/tb/dfe_reference_pkg.sv	2026-12-20 20:52:50.853905452 +0000
-+++ b/tb/dfe_reference_pkg.sv	2026-12-20 20:52:50.856513494 +0000
+--- a/tb/dfe_reference_pkg.sv	2026-12-20 21:02:05.470683037 +0000
++++ b/tb/dfe_reference_pkg.sv	2026-12-20 21:02:13.977004681 +0000
 @@ -61,6 +61,13 @@
      return words[32 * index +: 32];
    endfunction
@@ -524,8 +528,8 @@ diff -ruN a/tb/dfe_reference_pkg.sv b/tb/dfe_reference_pkg.sv
          set_id = hypothesis_set[0];
          foreach (hypothesis_set[h])
 diff -ruN a/tb/madang_dfe_tb.sv b/tb/madang_dfe_tb.sv
---- a/tb/madang_dfe_tb.sv	2026-12-20 20:52:50.853851792 +0000
-+++ b/tb/madang_dfe_tb.sv	2026-12-20 20:52:50.856357883 +0000
+--- a/tb/madang_dfe_tb.sv	2026-12-20 21:02:05.470620811 +0000
++++ b/tb/madang_dfe_tb.sv	2026-12-20 21:02:13.976806220 +0000
 @@ -274,6 +274,7 @@
    longint transfers [2] = '{0, 0};
    longint last_transfer_cycle [2] = '{0, 0};
@@ -605,7 +609,7 @@ diff -ruN a/tb/madang_dfe_tb.sv b/tb/madang_dfe_tb.sv
        end
      endtask
  
-@@ -1134,28 +1178,47 @@
+@@ -1134,28 +1178,48 @@
  
      `include "madang_dfe_tests.svh"
  
@@ -654,6 +658,7 @@ diff -ruN a/tb/madang_dfe_tb.sv b/tb/madang_dfe_tb.sv
 +          "pattern_reset_core": test_pattern_reset_core();
 +          "pattern_reset_adc": test_pattern_reset_adc();
 +          "pattern_reset_reg": test_pattern_reset_reg();
++          "pattern_wrap": test_pattern_wrap();
 +          default: fail($sformatf("no test named %s", names[k]));
 +        endcase
 +      end
@@ -668,10 +673,20 @@ diff -ruN a/tb/madang_dfe_tb.sv b/tb/madang_dfe_tb.sv
                 anc_checked);
        if (error_count != 0) begin
          $display("BENCH FAIL %0d failures", error_count);
+@@ -1215,6 +1279,9 @@
+       "memories": watchdog_us = 4000;
+       default: watchdog_us = 1500;
+     endcase
++    // the wrap run alone takes 3.3 ms
++    if (test_name.len() >= 12 && test_name.substr(test_name.len() - 12, test_name.len() - 1) == "pattern_wrap")
++      watchdog_us += 3500;
+ 
+     sequences = new();
+     sequences.run_test();
 diff -ruN a/tb/madang_dfe_tests.svh b/tb/madang_dfe_tests.svh
---- a/tb/madang_dfe_tests.svh	2026-12-20 20:52:50.853783694 +0000
-+++ b/tb/madang_dfe_tests.svh	2026-12-20 20:52:50.856570490 +0000
-@@ -1297,3 +1297,448 @@
+--- a/tb/madang_dfe_tests.svh	2026-12-20 21:02:05.470539558 +0000
++++ b/tb/madang_dfe_tests.svh	2026-12-20 21:02:13.976700472 +0000
+@@ -1297,3 +1297,464 @@
        for (int k = 0; k < 2; k++)
          expect_runs(k, runs_before[k], 1, 300, "register resets while running");
      endtask
@@ -849,6 +864,22 @@ diff -ruN a/tb/madang_dfe_tests.svh b/tb/madang_dfe_tests.svh
 +          fail($sformatf("pattern_mode: out%0d sent only %0d pattern samples", channel,
 +                         checkers[channel].runs[runs_before[channel]].patterns));
 +      end
++    endtask
++
++    // The count wraps from 65535 to 0 only after 65,536 samples, so this run is the long one of the bench.
++    task test_pattern_wrap();
++      bit [1:0] restart;
++      pattern_start();
++      restart = ~pattern_bits;
++      write_pattern(2'b11);
++      core_wait(60);
++      pattern_run(300000, restart, "pattern_wrap");
++      for (int channel = 0; channel < 2; channel++)
++        if (checkers[channel].pattern_next <= 65536)
++          fail($sformatf("pattern_wrap: out%0d counted only to %0d, short of the wrap", channel,
++                         checkers[channel].pattern_next));
++      write_pattern(2'b00);
++      core_wait(60);
 +    endtask
 +
 +    task test_pattern_idle();

@@ -185,9 +185,8 @@ at 65535. ``python3 model/test_model.py`` in the copy: 30 passed, 0 failed.
 Open
 ----
 
-* The wrap from 65535 to 0 is not reached at the ports, and neither is bit 15
-  of the count. The model covers the wrap. A run that reaches it would add
-  about 3.3 ms of traffic, about half the whole bench.
+* The wrap from 65535 to 0 was not reached at the ports, and neither was bit
+  15 of the count, whose stuck-at-0 fault survived. This is answered below.
 * ``gatesim`` (the bench on the ECO's netlists) was not run here.
 * The draws of ``--seed 2`` and ``--seed 3`` leave survivors in release 1.0's
   logic (86.7% and 83.3% of all by the design's bench, the second below the
@@ -200,3 +199,16 @@ Open
 * One branch of ``reg_frontend.sv`` (``reg_rdata`` cleared while a core reset
   cuts an acknowledged request) was reached in a trial run and is not reached
   now. The runs' random draws moved with the added writes.
+
+The wrap run
+------------
+
+``pattern_wrap`` joined the pattern run of ``design.json`` afterwards: both
+bits set and a window of 300,000 cycles, 67,592 and 67,603 pattern samples on
+the two channels. In the simulator the whole pattern run took 2.1 s and
+passed. On a copy whose count keeps bit 15 at 0 it failed at once::
+
+    BENCH FAIL 1837485876 out0: pattern sample 0000ffff, expected 80007fff
+
+``signoff run signoff/madang_dfe_eco1.toml --only design,bench`` with it:
+design 14 of 14, bench 18 of 18, 21 s.
