@@ -423,3 +423,43 @@ record beside each row gives the paths, the diagnosis and what followed.
      -
      - every pattern test fails on at least one copy
      - ``r16_pattern_bench.rst``
+   * - r16e
+     - ``5485484``'s patches
+     - ``pattern_wrap`` added to the pattern run; sign-off ``--only design,bench``
+     - not judged
+     -
+     -
+     -
+     -
+     - pass (bench 18 of 18, 21 s); the run fails on a copy whose count keeps bit 15 at 0
+     - ``r16_pattern_bench.rst``
+   * - r17
+     - ``8329ac3`` to ``0089635``, ECO on release 1.0's routed database
+     - ECO stages to GDS; sign-off ``--only frozen,equiv,rtl``; clock report
+     - +0.467 (global route, flow's estimate); -15.649 before repair
+     -
+     - +0.152 (global route)
+     - none
+     - router 0
+     - 857 gates and 38 flops copied, 606 gates swept; 1,708 cells added
+     - ``r17_eco_script.rst``
+   * - r18
+     - ``0089635``, ECO layout, bench without the pattern runs
+     - whole sign-off of ``madang_dfe_eco1`` (29 min 35 s): FAIL on electrical, frozen, goals, record
+     - +0.411 (sign-off)
+     - 0.000
+     - +0.143 (sign-off)
+     - none
+     - 0 (sign-off drc)
+     - 1,708 added, 606 removed, 1 moved; 3,324 nets rerouted
+     - ``r18_eco_first_signoff.rst``
+   * - r18b
+     - ``bfa4b7f``, ECO with start cells locked and scan enable copies
+     - sign-off ``--only electrical,frozen,goals,slack,clocks,antenna,routing,equiv``; clock report
+     - +0.582 (sign-off)
+     - 0.000
+     - +0.143 (sign-off)
+     - none
+     - router 0
+     - 1,808 added, 606 removed, 0 moved; 3,328 nets rerouted; clock insertion 3.156 ns, skew 0.417 ns at ss
+     - ``r18_eco_first_signoff.rst``
