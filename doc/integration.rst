@@ -357,6 +357,134 @@ No timed path runs from a port to an SRAM pin or from an SRAM pin to a port
 (a flat timing session of r08's database, outside the checks), so the port
 figures rest on the cells' views, not on the SRAMs'.
 
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with one functional ECO, the test pattern on each
+output stream, made on 1.0's routed database by ``make eco``. The outline,
+ports, pins and pin order, the cells of 1.0 and their places, and the clock
+tree are unchanged but for the cells listed in ``signoff/madang_dfe_eco1.frozen.toml``,
+which the sign-off command's frozen check holds against 1.0's DEF.
+
+Register change
+~~~~~~~~~~~~~~~
+
+``CONTROL`` (0x02) gains ``PATTERN_CH0`` (bit 12) and ``PATTERN_CH1`` (bit
+13), both 0 after the core reset. Firmware written for 1.0 must write these
+bits 0; the rest of the register map is unchanged.
+
+Bringing up the link
+~~~~~~~~~~~~~~~~~~~~
+
+With ``PATTERN_CHN`` set, every sample of stream ``N`` carries ``I = P`` and
+``Q = ~P``, where ``P`` counts the samples sent from 0, wrapping at 65535. The
+quantizer's side can therefore check each sample on its own (``Q`` is the
+complement of ``I``) and the sequence (``I`` advances by one per transfer), so
+a bit error, a slipped or repeated transfer and a lane swap all show. The
+samples come at the equalizer's rate, which needs admitted runs, so the
+converters and the strobes must be running. The exact switching rules, across
+back-pressure and resets, are in :doc:`interface` (Test pattern).
+
+Spare cells
+~~~~~~~~~~~
+
+28 groups of spare cells wait for metal-only fixes, each a ``conb_1`` tie and
+two ``nand2_2``, two ``nor2_2``, two ``inv_2``, a ``mux2_2``, two ``buf_4``, a
+``dfrtp_1`` and a ``dlclkp_1``, with inputs tied low and outputs open
+(:doc:`floorplan`, Spare cells). Their cells are named ``spare_G_KIND_M`` and
+lie within about 15 um of the group's centre:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - x (um)
+     - y (um)
+   * - ``spare_0``
+     - 1301.4
+     - 910.1
+   * - ``spare_1``
+     - 1304.9
+     - 1102.9
+   * - ``spare_2``
+     - 1501.8
+     - 905.9
+   * - ``spare_3``
+     - 1310.1
+     - 717.2
+   * - ``spare_4``
+     - 1486.8
+     - 704.8
+   * - ``spare_5``
+     - 1687.6
+     - 897.6
+   * - ``spare_6``
+     - 1701.9
+     - 500.4
+   * - ``spare_7``
+     - 1711.9
+     - 700.8
+   * - ``spare_8``
+     - 1500.9
+     - 1097.7
+   * - ``spare_9``
+     - 1662.8
+     - 1101.1
+   * - ``spare_10``
+     - 1137.5
+     - 907.4
+   * - ``spare_11``
+     - 1901.3
+     - 880.6
+   * - ``spare_12``
+     - 1893.9
+     - 695.2
+   * - ``spare_13``
+     - 2141.8
+     - 908.2
+   * - ``spare_14``
+     - 2302.6
+     - 530.4
+   * - ``spare_15``
+     - 1879.8
+     - 542.7
+   * - ``spare_16``
+     - 1503.8
+     - 1295.1
+   * - ``spare_17``
+     - 1655.5
+     - 1295.5
+   * - ``spare_18``
+     - 1679.4
+     - 305.3
+   * - ``spare_19``
+     - 1670.9
+     - 116.8
+   * - ``spare_20``
+     - 1545.2
+     - 302.2
+   * - ``spare_21``
+     - 1507.7
+     - 513.0
+   * - ``spare_22``
+     - 2926.4
+     - 900.4
+   * - ``spare_23``
+     - 2928.5
+     - 692.6
+   * - ``spare_24``
+     - 2451.4
+     - 676.5
+   * - ``spare_25``
+     - 2299.2
+     - 691.7
+   * - ``spare_26``
+     - 2277.6
+     - 900.5
+   * - ``spare_27``
+     - 2317.6
+     - 900.5
+
 Open items
 ----------
 
