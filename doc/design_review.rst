@@ -213,9 +213,13 @@ worked are not listed.
      - Copying the output register's whole fan-in cone also copies the load
        multiplexer that ``outN_ready`` drives, which can change its path.
      - medium
-     - None in the structure, since the ECO copies whole cones. The ECO stage
-       reports ``outN_ready``'s fan-out before and after and repairs timing.
-     - sign-off port budgets at ss and ff on the ECO's layout
+     - Seen in the first clean build: the copied cone put ``out0_ready`` ten
+       levels deep, and the top's setup slack on it fell from +2.331 ns (1.0)
+       to +0.523 ns. The RTL patch now keeps the next word as a net of its
+       own, so synthesis leaves ``outN_ready`` on the last multiplexer (three
+       levels). The ECO stage reports the ready ports' slack and endpoints.
+     - integration check per port at both corners; sign-off port budgets;
+       ``FLW-0815`` of the ECO stage
    * - R1.1-4
      - New sinks on the leaf that clocks the port registers move their clock
        away from the mean arrival that the budgets count from.

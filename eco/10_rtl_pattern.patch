@@ -1,6 +1,6 @@
 diff -ruN a/rtl/dfe_channel.sv b/rtl/dfe_channel.sv
 --- a/rtl/dfe_channel.sv	2026-12-20 19:27:20.413822432 +0000
-+++ b/rtl/dfe_channel.sv	2026-12-20 19:27:20.602876941 +0000
++++ b/rtl/dfe_channel.sv	2026-12-20 21:53:20.456815101 +0000
 @@ -47,7 +47,8 @@
      output logic         busy,
      output logic [31:0]  out_data,
@@ -21,7 +21,7 @@ diff -ruN a/rtl/dfe_channel.sv b/rtl/dfe_channel.sv
      );
 diff -ruN a/rtl/madang_dfe.sv b/rtl/madang_dfe.sv
 --- a/rtl/madang_dfe.sv	2026-12-20 19:27:20.414086707 +0000
-+++ b/rtl/madang_dfe.sv	2026-12-20 19:31:26.326906890 +0000
++++ b/rtl/madang_dfe.sv	2026-12-20 21:53:20.457079646 +0000
 @@ -105,6 +105,8 @@
      logic [1:0]   lms_channels;
      logic [3:0]   lms_passes;
@@ -73,7 +73,7 @@ diff -ruN a/rtl/madang_dfe.sv b/rtl/madang_dfe.sv
          .lms_abort(lms_abort),
 diff -ruN a/rtl/register_port.sv b/rtl/register_port.sv
 --- a/rtl/register_port.sv	2026-12-20 19:27:20.414207412 +0000
-+++ b/rtl/register_port.sv	2026-12-20 19:31:26.326426381 +0000
++++ b/rtl/register_port.sv	2026-12-20 21:53:20.457221792 +0000
 @@ -27,6 +27,8 @@
      output logic [1:0]   lms_channels,
      output logic [3:0]   lms_passes,
@@ -128,7 +128,7 @@ diff -ruN a/rtl/register_port.sv b/rtl/register_port.sv
      // gated clock may be stopped when the command is written.
 diff -ruN a/rtl/stream_out.sv b/rtl/stream_out.sv
 --- a/rtl/stream_out.sv	2026-12-20 19:27:20.414474813 +0000
-+++ b/rtl/stream_out.sv	2026-12-20 19:31:26.327261414 +0000
++++ b/rtl/stream_out.sv	2026-12-20 21:53:20.630256806 +0000
 @@ -7,6 +7,7 @@
      output logic [31:0] out_data,
      output logic        out_valid,
@@ -137,7 +137,7 @@ diff -ruN a/rtl/stream_out.sv b/rtl/stream_out.sv
      output logic        overflow,
      output logic        busy
  );
-@@ -66,9 +67,29 @@
+@@ -66,9 +67,36 @@
          end
      end
  
@@ -161,14 +161,21 @@ diff -ruN a/rtl/stream_out.sv b/rtl/stream_out.sv
 +        end
 +    end
 +
++    // The next word is kept as a net of its own, so that synthesis leaves
++    // out_ready on the output register's last multiplexer, as it was before
++    // the pattern mode.
++    (* keep *) logic [31:0] next_word;
++
++    assign next_word = pattern ? {pattern_value, ~pattern_value} : fifo[next_pointer];
++
      always_ff @(posedge clk) begin
          if (load & offer) begin
 -            out_data <= fifo[next_pointer];
-+            out_data <= pattern ? {pattern_value, ~pattern_value} : fifo[next_pointer];
++            out_data <= next_word;
          end
      end
  
-@@ -84,6 +105,15 @@
+@@ -84,6 +112,15 @@
          out_valid && !out_ready |=> $stable(out_data))
          else $error("out_data changed while waiting for out_ready");
  

@@ -662,6 +662,17 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
+
+# The output registers' copied cones take outN_ready, whose 4.4 ns budget is
+# the block's tightest input, so its slack and fan-out are reported.
+proc ready_report {} {
+  foreach port {out0_ready out1_ready} {
+    set paths [find_timing_paths -from [get_ports $port] -path_delay max -group_path_count 1000 -endpoint_path_count 1]
+    utl::info FLW 815 [format "%s: worst setup slack %.3f ns, %d endpoints." $port \
+      [get_property [lindex $paths 0] slack] [llength $paths]]
+  }
+}
+ready_report
 report_check_types -max_slew -max_capacitance -violators
 report_tns -digits 3
 report_checks -path_delay max -group_path_count 5 -format end -digits 3

@@ -133,18 +133,19 @@ reason = "test mode takes the core reset pin past its reset_sync, straight to th
 
 
 # ECO GOALS
-# Added: the patch's 857 copied gates, 38 flops and 2 leaf copies, and 28
-# spare groups of 12 cells, at least 1,233; repair may add buffers up to three
-# quarters of the copied gates, since the copies come without synthesis's
-# buffers, so at most 1,900. Removed: the 606 gates that the patch sweeps.
+# Added: the patch's 813 copied gates and 38 flops, two leaf and two scan
+# enable driver copies, and 28 spare groups of 12 cells, at least 1,191;
+# repair may add buffers up to three quarters of the copied gates, since the
+# copies come without synthesis's buffers, so at most 1,800. Removed: the 606
+# gates that the patch sweeps.
 [[goal]]
 figure = "cells_moved"
 max = 0
 
 [[goal]]
 figure = "cells_added"
-min = 1233
-max = 1900
+min = 1191
+max = 1800
 
 [[goal]]
 figure = "cells_removed"
