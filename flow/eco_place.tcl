@@ -320,10 +320,12 @@ dict for {module flops} $leaf_groups {
   set output [driver_of $leaf]
   set buffer [$output getInst]
   set input [[$buffer findITerm A] getNet]
-  # A small copy beside the original adds little load to the net above, so
-  # the other leaves keep their delay.
+  # An eight-strength copy beside the original adds little load to the net
+  # above, so the other leaves keep their delay, and still drives its flops
+  # where the legalizer spreads them: a four-strength copy gave 146.5 ps of
+  # clock-pin slew at tt against the 150 ps limit.
   set kind [expr {[string match *clkinv* [[$buffer getMaster] getName]] ? "clkinv" : "clkbuf"}]
-  set copy [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__${kind}_4] eco1_clock_leaf_$leaf_index]
+  set copy [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__${kind}_8] eco1_clock_leaf_$leaf_index]
   set net [odb::dbNet_create $block eco1_clknet_$leaf_index]
   $net setSigType CLOCK
   with_touch [list $input] {

@@ -66,7 +66,7 @@ the streams at the east edge, and stretched two ungated leaves by 0.2 ns. The
 ``u_ch1`` leaf copy was a ``clkinv_16`` placed 100 um away, which loaded the
 net above it and slowed every stream leaf of that channel by 0.15 ns. Now a
 joining flop sits among its leaf's sinks, and a leaf copy is a ``clkinv_4``
-beside the original driver. At ff_n40C_1v95 insertion is 1.185 ns and skew
+beside the original driver (``clkinv_8`` since r20). At ff_n40C_1v95 insertion is 1.185 ns and skew
 0.157 ns; the gates stay outside the window as in 1.0 (pending row
 ``clock_report_gate_window_ff``).
 
