@@ -463,3 +463,33 @@ record beside each row gives the paths, the diagnosis and what followed.
      - router 0
      - 1,808 added, 606 removed, 0 moved; 3,328 nets rerouted; clock insertion 3.156 ns, skew 0.417 ns at ss
      - ``r18_eco_first_signoff.rst``
+   * - r19
+     - ``fbe0e72``, clean clone
+     - whole build and ``make signoff`` (48 min 53 s): FAIL on ``record`` only; own checks, views and integration check pass
+     - +0.582 (sign-off)
+     - 0.000
+     - +0.143 (sign-off)
+     - none
+     - 0 (sign-off drc)
+     - 1,808 added, 606 removed; top ``out0_ready`` setup +0.523 against +2.331 in 1.0
+     - ``r19_eco_clean_build.rst``
+   * - r20
+     - ``9a05e41``, clean clone, ready word kept
+     - ``make signoff SIGNOFF_FLAGS=--record`` (49 min 59 s), SIGNOFF OPEN on the four rows; views, integration check
+     - +0.616 (sign-off)
+     - 0.000
+     - +0.143 (sign-off)
+     - none
+     - 0 (sign-off drc)
+     - 1,749 added, 606 removed; clock-pin slew 146.5 ps (limit 150)
+     - ``r20_release_candidate.rst``
+   * - r20b
+     - ``9a05e41``, same clone
+     - ``make signoff-1.0`` (45 min): release 1.0 SIGNOFF OPEN on the four rows, record within 2% of r14, own checks pass
+     - +0.617 (sign-off)
+     - 0.000
+     - +0.113 (sign-off)
+     - none
+     - 0 (sign-off drc)
+     - as r14
+     - ``r20_release_candidate.rst``

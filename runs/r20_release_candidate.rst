@@ -58,3 +58,17 @@ working build: clocks 28 of 28 with the worst clock-pin slew 122.4 ps (at
 ``u_ch0.u_downconverter.u_hb2.even_line[0][264]``, as in release 1.0), frozen,
 electrical and slack passing (setup +0.616 ns, hold +0.143 ns), 1,748 cells
 added. r21 is the release run with it.
+
+Release 1.0 in the same clone
+-----------------------------
+
+``make signoff-1.0`` in the same clone, on release 1.0's routed database that
+the run above had built, 45 min::
+
+    SIGNOFF OPEN madang_dfe (not signed off): 26 passed; open: macros, grid, ir, lvs;
+    not applicable: frozen, rebuilt, levels, faults
+
+``record`` passed (17 of 17 figures within 2% of r14's in ``runs/signoff.csv``),
+and every own check passed, the reset runs with delays included (release
+1.0's bench with ``eco/05_tb_reset_sampling.patch``, 8 runs, 180 s). Release
+1.0 therefore still builds and passes its own configuration as in r14.
