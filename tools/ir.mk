@@ -11,7 +11,8 @@ IR_CORNER := tt_025C_1v80
 IR_WORK ?= $(ROOT)/build/supply/ir
 
 # The cell loads are those of a full sign-off run, at its power corner.
-IR_POWER_RUN ?= $(ROOT)/build/signoff/full       # the output of make signoff
+# the output folder of make signoff
+IR_POWER_RUN ?= $(ROOT)/build/signoff/full
 
 .PHONY: ir
 ir: $(IR_DEF) $(SRAM_LEFS)
