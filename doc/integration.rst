@@ -385,6 +385,38 @@ samples come at the equalizer's rate, which needs admitted runs, so the
 converters and the strobes must be running. The exact switching rules, across
 back-pressure and resets, are in :doc:`interface` (Test pattern).
 
+Changed figures
+~~~~~~~~~~~~~~~
+
+The figures of release 1.1 come from run r21 (``runs/r21_release.rst``), on a
+clean clone of commit ``31e5574``. Those that changed from release 1.0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.0
+     - 1.1
+   * - top setup and hold, func (ss, ff)
+     - +1.464, +0.130 ns
+     - +1.428, +0.129 ns
+   * - ``out0_ready``, ``out1_ready`` setup at the top (func, ss)
+     - +2.331, +1.679 ns
+     - +2.164, +2.813 ns
+   * - ``clk_core`` insertion and skew at ss
+     - 3.136, 0.470 ns
+     - 3.157, 0.421 ns
+   * - ``clk_core`` insertion and skew at ff
+     - 1.175, 0.168 ns
+     - 1.186, 0.158 ns
+   * - power at tt_025C_1v80 (estimate)
+     - 151.2 mW
+     - 151.8 mW
+
+The pins, the abstract's outline and obstructions, the supply pins and the IR
+figures (7.905 mV VGND, 6.931 mV VPWR) are unchanged. The views of 1.1 are in
+``build/madang_dfe_eco1/handoff/``.
+
 Spare cells
 ~~~~~~~~~~~
 

@@ -493,3 +493,13 @@ record beside each row gives the paths, the diagnosis and what followed.
      - 0 (sign-off drc)
      - as r14
      - ``r20_release_candidate.rst``
+   * - r21
+     - ``31e5574``, release 1.1: whole build from a clean clone (``make signoff SIGNOFF_FLAGS=--record``, 46 min 17 s), then ``make handoff integration``
+     - GDS, whole sign-off of ``madang_dfe_eco1`` (OPEN on the four ``tool:`` rows), own checks, views, integration check, record
+     - +0.616 (sign-off)
+     - 0.000
+     - +0.143 (sign-off)
+     - none
+     - 0 (sign-off drc)
+     - 49,917 placed; 1,748 added, 606 removed, 0 moved; 3,277 nets rerouted
+     - ``r21_release.rst``

@@ -14,3 +14,18 @@ madang_dfe,setup_slack_ns,0.617162
 madang_dfe,synth_cells,38524
 madang_dfe,timed_endpoints,32626
 madang_dfe,wire_length_um,2.90983e+06
+madang_dfe_eco1,bench_cycles_per_sample,4.5
+madang_dfe_eco1,bench_equalizer_cycles,4
+madang_dfe_eco1,cell_area_um2,523078
+madang_dfe_eco1,core_area_um2,4.5604e+06
+madang_dfe_eco1,die_area_um2,4.65735e+06
+madang_dfe_eco1,excepted_endpoints,520
+madang_dfe_eco1,exceptions,28
+madang_dfe_eco1,hold_slack_ns,0.142977
+madang_dfe_eco1,max_delays_ns,11.111
+madang_dfe_eco1,period_ns,11.111
+madang_dfe_eco1,power_mw,151.762
+madang_dfe_eco1,setup_slack_ns,0.615925
+madang_dfe_eco1,synth_cells,38809
+madang_dfe_eco1,timed_endpoints,32854
+madang_dfe_eco1,wire_length_um,3.05389e+06
