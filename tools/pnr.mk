@@ -23,3 +23,15 @@ ECO_PNR_FLOW = cd $(ECO_FLOW_WORK) && $(MAKE) --no-print-directory -f $(FLOW_HOM
 	SYNTH_NETLIST_FILES=$(NETLIST) SDC_FILE=$(SDC) \
 	WORK_HOME=$(ECO_FLOW_WORK) RESULTS_DIR=$(ECO_FLOW_WORK)/results LOG_DIR=$(ECO_FLOW_WORK)/logs \
 	REPORTS_DIR=$(ECO_FLOW_WORK)/reports OBJECTS_DIR=$(ECO_FLOW_WORK)/objects
+
+# RELEASE 1.2
+# The metal-only change runs in a flow folder of its own, from release 1.1's
+# finished database. The router's own flag keeps its antenna cure to metal
+# bridges, since a diode would change the base layers.
+ECO2_FLOW_WORK = $(ROOT)/build/madang_dfe_eco2/flow
+ECO2_PNR_FLOW = cd $(ECO2_FLOW_WORK) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(ROOT)/flow/config.mk FLOW_WORK=$(ECO2_FLOW_WORK) \
+	SYNTH_NETLIST_FILES=$(NETLIST) SDC_FILE=$(SDC) \
+	WORK_HOME=$(ECO2_FLOW_WORK) RESULTS_DIR=$(ECO2_FLOW_WORK)/results LOG_DIR=$(ECO2_FLOW_WORK)/logs \
+	REPORTS_DIR=$(ECO2_FLOW_WORK)/reports OBJECTS_DIR=$(ECO2_FLOW_WORK)/objects
+export ECO_METAL_ROUTE_ARGS := -bridge_antennas

@@ -53,3 +53,23 @@ $(ECO_SYNTH_DIR)/$(SYNTH_TOP).v: $(ECO_SYNTH_DESIGN) $(SYNTH_SDC) tools/synth.tc
 	    > $(ECO_SYNTH_DIR)/synth.log 2>&1 || { tail -n 30 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
 	grep -h 'FLOW-040' $(ECO_SYNTH_DIR)/synth.log
 	cat $(ECO_SYNTH_DIR)/summary.txt
+
+# RELEASE 1.2 NETLIST
+# Release 1.2's copy of the sources, with 1.1's patches and its own, synthesizes alike.
+ECO2_SYNTH_DIR := $(abspath build/madang_dfe_eco2/synth)
+ECO2_SYNTH_DESIGN := $(abspath build/madang_dfe_eco2/design.json)
+
+.PHONY: eco2-synth
+eco2-synth: $(ECO2_SYNTH_DIR)/$(SYNTH_TOP).v
+
+$(ECO2_SYNTH_DIR)/lib/%.lib: $(SRAM_KIT)/lib/%_TT_1p8V_25C.lib
+	mkdir -p $(@D)
+	sed '/max_transition *: *0\.04 *;/d' $< > $@
+
+$(ECO2_SYNTH_DIR)/$(SYNTH_TOP).v: $(ECO2_SYNTH_DESIGN) $(SYNTH_SDC) tools/synth.tcl $(SRAM_VIEWS:%=$(ECO2_SYNTH_DIR)/lib/%.lib)
+	rm -rf $(ECO2_SYNTH_DIR)/stages
+	SYNTH_DIR=$(ECO2_SYNTH_DIR) SYNTH_THREADS=$(THREADS) SYNTH_TAPS= \
+	    gatesyn tools/synth.tcl $$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $<) \
+	    > $(ECO2_SYNTH_DIR)/synth.log 2>&1 || { tail -n 30 $(ECO2_SYNTH_DIR)/synth.log; exit 1; }
+	grep -h 'FLOW-040' $(ECO2_SYNTH_DIR)/synth.log
+	cat $(ECO2_SYNTH_DIR)/summary.txt
