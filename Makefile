@@ -44,10 +44,11 @@ include $(ROOT)/tools/pnr.mk
 .DEFAULT_GOAL := all
 
 # RELEASES
-# Release 1.1 is release 1.0's routed database changed by the ECO below. The
-# checks, the views and the integration check take release 1.1 unless
-# RELEASE=1.0 is given; release 1.0 stays buildable as it was.
-RELEASE ?= 1.1
+# Release 1.1 is release 1.0's routed database changed by the ECO below, and
+# release 1.2 is 1.1's changed in metal and via layers alone. The checks, the
+# views and the integration check take release 1.2 unless RELEASE=1.0 or 1.1 is
+# given; the earlier releases stay buildable as they were.
+RELEASE ?= 1.2
 ECO := $(DESIGN)_eco1
 ECO_BUILD := $(ROOT)/build/$(ECO)
 ECO_SOURCE := $(ECO_BUILD)/source
@@ -58,6 +59,17 @@ ECO_PATCH := $(ECO_BUILD)/patch
 ECO_RESULTS := $(ECO_FLOW_WORK)/results
 ECO_REPORTS := $(ECO_FLOW_WORK)/reports
 ECO_LOGS := $(ECO_FLOW_WORK)/logs
+
+# Release 1.2's patches stand in a folder of their own, which the pattern of
+# ECO_PATCHES does not reach, and apply after 1.1's.
+ECO2 := $(DESIGN)_eco2
+ECO2_BUILD := $(ROOT)/build/$(ECO2)
+ECO2_SOURCE := $(ECO2_BUILD)/source
+ECO2_PATCHES := $(sort $(wildcard $(ROOT)/eco/1.2/*.patch))
+ECO2_NETLIST := $(ECO2_BUILD)/synth/$(DESIGN).v
+ECO2_RESULTS := $(ECO2_FLOW_WORK)/results
+ECO2_REPORTS := $(ECO2_FLOW_WORK)/reports
+ECO2_LOGS := $(ECO2_FLOW_WORK)/logs
 
 ifeq ($(RELEASE),1.0)
 CHECK_NAME := $(DESIGN)
@@ -79,11 +91,21 @@ CHECK_REPORTS := $(ECO_REPORTS)
 CHECK_CHAINS := $(ECO_REPORTS)/eco_scan_chains.rpt
 CHECK_PNR_FLOW = $(ECO_PNR_FLOW)
 CHECK_LAYOUT := gds image eco-source eco-synth eco
+else ifeq ($(RELEASE),1.2)
+CHECK_NAME := $(ECO2)
+CHECK_BUILD := $(ECO2_BUILD)
+CHECK_SOURCE := $(ECO2_SOURCE)
+CHECK_NETLIST := $(ECO2_NETLIST)
+CHECK_RESULTS := $(ECO2_RESULTS)
+CHECK_REPORTS := $(ECO2_REPORTS)
+CHECK_CHAINS := $(ECO_REPORTS)/eco_scan_chains.rpt
+CHECK_PNR_FLOW = $(ECO2_PNR_FLOW)
+CHECK_LAYOUT := gds image eco-source eco-synth eco eco2-source eco2-synth eco2
 else
-$(error RELEASE is 1.0 or 1.1)
+$(error RELEASE is 1.0, 1.1 or 1.2)
 endif
 
-.PHONY: supply eco-function signoff-1.0 eco-frozen eco eco-source all synth floorplan place cts grt route final gds image clock-report handoff integration signoff \
+.PHONY: supply eco-function eco2-function signoff-1.0 signoff-1.1 eco-frozen eco eco-source eco2 eco2-source all synth floorplan place cts grt route final gds image clock-report handoff integration signoff \
 	early check check-scripts bench mutant-proofs ci model-test clean-flow FORCE
 .DELETE_ON_ERROR:
 
@@ -438,11 +460,47 @@ eco-frozen: $(ECO_PATCH)/edits.tcl $(ROOT)/scripts/eco_frozen.py
 	$(PYTHON) $(ROOT)/scripts/eco_frozen.py --record $(ECO_PATCH)/record.json \
 		--start build/$(DESIGN)/flow/results/final.def --out $(ROOT)/signoff/$(ECO).frozen.toml
 
+# ECO 2
+# Release 1.2 maps its change onto the spare cells that 1.1 placed, as
+# eco/1.2/revision.map gives it, and routes only the nets whose pins change.
+# Cells, fillers and fill stay.
+eco2-source: $(ECO2_BUILD)/design.json
+
+$(ECO2_BUILD)/design.json: $(ECO_PATCHES) $(ECO2_PATCHES) $(addprefix $(ROOT)/,$(ECO_COPIED))
+	$(PYTHON) $(ROOT)/scripts/eco_source.py --out $(ECO2_SOURCE) --design $@ $(ECO_PATCHES) $(ECO2_PATCHES)
+
+$(ECO2_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_final.odb $(ROOT)/eco/1.2/revision.map $(ROOT)/flow/eco_metal.tcl \
+		$(ROOT)/flow/routing_setup.tcl
+	mkdir -p $(ECO2_RESULTS) $(ECO2_REPORTS) $(ECO2_LOGS) $(ECO2_FLOW_WORK)/objects
+	cp -r $(ECO_FLOW_WORK)/outline.mk $(ECO_FLOW_WORK)/lef $(ECO_FLOW_WORK)/lib $(ECO_FLOW_WORK)/tech $(ECO2_FLOW_WORK)/
+	$(ECO2_PNR_FLOW) run RUN_SCRIPT=$(ROOT)/flow/eco_metal.tcl RUN_LOG_NAME_STEM=eco2_1_route \
+		ECO_START_DB=$(ECO_RESULTS)/6_final.odb ECO_SDC=$(ECO_RESULTS)/6_final.sdc \
+		ECO_MAP=$(ROOT)/eco/1.2/revision.map ECO_RESULTS=$(ECO2_RESULTS) > /dev/null
+	cp $(ECO_RESULTS)/6_final.sdc $(ECO2_RESULTS)/6_1_fill.sdc
+
+$(ECO2_RESULTS)/6_final.odb: $(ECO2_RESULTS)/6_1_fill.odb
+	cp $(ECO_RESULTS)/6_final.sdc $(ECO2_RESULTS)/6_final.sdc
+	$(ECO2_PNR_FLOW) do-6_report
+
+$(ECO2_RESULTS)/final.def: $(ECO2_RESULTS)/6_final.odb
+	cp $(ECO2_RESULTS)/6_final.def $@
+
+$(ECO2_RESULTS)/final.gds: $(ECO2_RESULTS)/final.def $(ROOT)/flow/gds_pins.py
+	$(ECO2_PNR_FLOW) do-gds KLAYOUT_TECH_FILE=$(ECO2_FLOW_WORK)/tech/sky130hd.lyt
+	$(KLAYOUT) -zz -rd input_gds=$(ECO2_RESULTS)/6_final.gds -rd output_gds=$@ -r $(ROOT)/flow/gds_pins.py
+
+$(ECO2_REPORTS)/final.png: $(ECO2_RESULTS)/final.def $(ROOT)/flow/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_LEFS="$(LEFS)" LAYOUT_DEF=$(ECO2_RESULTS)/final.def \
+		LAYOUT_IMAGE=$@ LAYOUT_WIDTH=1000 LAYOUT_NETS=$(ECO2_REPORTS)/eco2_nets.txt $(OPENROAD) -exit -no_init -no_splash \
+		$(ROOT)/flow/layout_image.tcl > $(ECO2_LOGS)/6_layout_image.log 2>&1
+
+eco2: $(ECO2_RESULTS)/final.gds $(ECO2_REPORTS)/final.png
+
 # SIGN-OFF
 # Everything from the RTL to the GDS, then the sign-off command and the
 # project's own checks. Every part runs before a failure is returned. The
 # sign-off command has a line of its own, so that make -n does not start it.
-SIGNOFF_OUT := $(ROOT)/build/signoff/$(if $(filter 1.0,$(RELEASE)),full-1.0,full)
+SIGNOFF_OUT := $(ROOT)/build/signoff/$(if $(filter 1.2,$(RELEASE)),full,full-$(RELEASE))
 SIGNOFF_FLAGS ?=                        # --record renews runs/signoff.csv
 # The bench's reset runs with the delays of the sign-off extraction, at both
 # corners. Release 1.0's bench takes the reset sampling fix that 1.1 carries.
@@ -462,13 +520,16 @@ signoff:
 			$(if $(filter 1.0,$(RELEASE)),SDF_PATCH=$(ROOT)/eco/05_tb_reset_sampling.patch) \
 			|| touch $(SIGNOFF_OUT).failed; \
 	done
-	$(PYTHON) $(ROOT)/scripts/check_floorplan.py $(if $(filter 1.1,$(RELEASE)),--final --def $(CHECK_RESULTS)/final.def,--def $(RESULTS)/3_place.def) \
+	$(PYTHON) $(ROOT)/scripts/check_floorplan.py $(if $(filter 1.1 1.2,$(RELEASE)),--final --def $(CHECK_RESULTS)/final.def,--def $(RESULTS)/3_place.def) \
 		$(addprefix --lef ,$(LEFS)) --config $(ROOT)/flow/config.mk --pins $(ROOT)/doc/interface.rst || touch $(SIGNOFF_OUT).failed
 	test ! -e $(SIGNOFF_OUT).failed
 
-# Release 1.0 alone, to its own configuration.
+# Each earlier release alone, to its own configuration.
 signoff-1.0:
 	$(MAKE) --no-print-directory -f $(ROOT)/Makefile signoff RELEASE=1.0
+
+signoff-1.1:
+	$(MAKE) --no-print-directory -f $(ROOT)/Makefile signoff RELEASE=1.1
 
 # SIGN-OFF BEFORE ROUTING
 early: $(RESULTS)/3_place.odb
@@ -503,13 +564,14 @@ mutant-proofs:
 	exit $$status
 
 # CONTINUOUS INTEGRATION
-# Function first, for release 1.0 and for the ECO's patched copy, then the
-# flow through placement, the early constraint run on
-# the placed DEF and the proof that the placed netlist equals the RTL.
+# Function first, for release 1.0 and for the newest release's patched copy,
+# whose bench keeps 1.1's runs, then the flow through placement, the early
+# constraint run on the placed DEF and the proof that the placed netlist
+# equals the RTL.
 ci: tools-present model-test check-scripts bench mutant-proofs
 	cd $(ROOT) && signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants \
 		--out $(ROOT)/build/signoff/ci-function
-	$(MAKE) --no-print-directory -f $(ROOT)/Makefile eco-function
+	$(MAKE) --no-print-directory -f $(ROOT)/Makefile eco2-function
 	$(MAKE) --no-print-directory -f $(ROOT)/Makefile check place RELEASE=1.0
 	cd $(ROOT) && signoff run signoff/$(DESIGN).toml --early $(RESULTS)/3_place.def \
 		--out $(ROOT)/build/signoff/ci-early
@@ -520,6 +582,12 @@ eco-function: eco-source
 	cd $(ECO_SOURCE) && $(PYTHON) model/test_model.py
 	cd $(ROOT) && signoff run signoff/$(ECO).toml --only lock,design,bench,coverage,mutants \
 		--out $(ROOT)/build/signoff/ci-eco1-function
+
+# Release 1.2's function checks on its copy of the sources.
+eco2-function: eco2-source
+	cd $(ECO2_SOURCE) && $(PYTHON) model/test_model.py
+	cd $(ROOT) && signoff run signoff/$(ECO2).toml --only lock,design,bench,coverage,mutants \
+		--out $(ROOT)/build/signoff/ci-eco2-function
 
 model-test:
 	cd $(ROOT) && $(PYTHON) model/test_model.py

@@ -331,6 +331,22 @@ front end synchronises before it raises ``reg_ack``.
   started, then sees the request level low and goes idle. A new request is taken
   only after that, with its own fields.
 
+Revision code
+~~~~~~~~~~~~~
+
+From release 1.2 the core's read multiplexer returns an 8-bit release code at
+``REVISION`` (0x05), 0x12 in release 1.2, where 1.0 and 1.1 return 0 as for any
+unlisted address. The code is a constant, not a register: it adds no flop and no
+reset, and writes to 0x05 decode to nothing. In the RTL it is the parameter
+``REVISION_VALUE`` of ``register_port``. In the layout, which release 1.2 changes
+by metal alone, a read of 0x05 in the core's execute cycle selects, for each bit
+of ``core_rdata[7:0]``, a spare 2:1 multiplexer whose other input sits on the
+high or the low output of its spare group's tie cell; everything else reaches the
+held read data as before. A later metal-only release moves those inputs between
+the tie's two outputs. The held read data crosses to ``clk_reg`` as every read
+does (the ``core_rdata`` crossing, qualified by the synchronised done level), so
+the change adds no crossing.
+
 Clocks and gating
 -----------------
 

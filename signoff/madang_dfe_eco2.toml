@@ -1,0 +1,168 @@
+include = ["signoff/madang_dfe_eco2.limits.toml", "signoff/madang_dfe.power.toml"]
+design = "$eco/design.json"   # the copy of the sources with release 1.1's and 1.2's patches (make eco2-source)
+
+[vars]
+eco = "build/madang_dfe_eco2"
+
+[files]
+synth = "$eco/synth/madang_dfe.v"   # the patched RTL, synthesized as release 1.0
+def = "$eco/flow/results/final.def"
+gds = "$eco/flow/results/final.gds"
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/madang_dfe/flow/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef"   # run-time copy with the input pins' antenna gate area
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/madang_dfe/flow/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef"   # run-time copy with the input pins' antenna gate area
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/madang_dfe.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/madang_dfe_shift.sdc"]
+
+# SRAM PINS
+[[timing.macro_pin]]
+name = [
+    "u_ch0.u_equalizer.u_bank0.u_macro/addr0", "u_ch0.u_equalizer.u_bank0.u_macro/addr1", "u_ch0.u_equalizer.u_bank0.u_macro/wmask0",
+    "u_ch0.u_equalizer.u_bank1.u_macro/addr0", "u_ch0.u_equalizer.u_bank1.u_macro/addr1", "u_ch0.u_equalizer.u_bank1.u_macro/wmask0",
+    "u_ch1.u_equalizer.u_bank0.u_macro/addr0", "u_ch1.u_equalizer.u_bank0.u_macro/addr1", "u_ch1.u_equalizer.u_bank0.u_macro/wmask0",
+    "u_ch1.u_equalizer.u_bank1.u_macro/addr0", "u_ch1.u_equalizer.u_bank1.u_macro/addr1", "u_ch1.u_equalizer.u_bank1.u_macro/wmask0",
+    "u_cal.u_capture0.u_macro/addr0", "u_cal.u_capture0.u_macro/addr1", "u_cal.u_capture0.u_macro/wmask0",
+    "u_cal.u_capture1.u_macro/addr0", "u_cal.u_capture1.u_macro/addr1", "u_cal.u_capture1.u_macro/wmask0",
+    "u_cal.u_replica.u_macro/addr0", "u_cal.u_replica.u_macro/addr1", "u_cal.u_replica.u_macro/wmask0",
+]
+reason = "the SRAM views limit address and mask slew to 0.04 ns, which no cell of the kit can drive, so these pins take the SDC's 0.75 ns"
+
+# PROBE BENCH
+# The testbench again, with probes bound to the SRAM macros and clock gate cells, which keep their names in the
+# mutant check's flat netlist. Sign-off's own bench stays at the ports, as its design check asks.
+[[extra_bench]]
+top = "madang_dfe_tb"
+files = [
+    "$eco/source/tb/dfe_reference_pkg.sv", "$eco/source/tb/dfe_probes.sv",
+    "$eco/source/tb/madang_dfe_tb.sv",
+]
+inc = ["$eco/source/tb"]
+defines = ["DFE_PROBES"]
+plusargs = ["+test=workload", "+test=memories", "+test=calibration"]
+
+# SCAN
+# The locked budgets time the scan ports in shift alone. In functional use the chains still reach them, so they
+# keep half their clock's period each way, the share that shift gives them.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after the floorplan, so the synthesized netlist has no chains"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ch*.u_receiver.write_gray", "u_ch*.u_receiver.read_gray", "u_ch*.u_receiver.stop_request", "u_ch*.u_receiver.write_ack"]
+to = [
+    "u_ch*.u_receiver.u_write_pointer_sync.meta", "u_ch*.u_receiver.u_read_pointer_sync.meta",
+    "u_ch*.u_receiver.u_stop_sync.meta", "u_ch*.u_receiver.u_ack_sync.meta",
+]
+reason = "the FIFO Gray pointers both ways and the restart's stop request and acknowledge, each into a sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ch*.u_receiver.fifo_word"]
+to = ["u_ch*.u_receiver.fifo_data", "u_ch*.u_receiver.fifo_core"]
+reason = "a FIFO word is read through the read mux only once the synchronised write pointer shows it written"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_frontend.request", "u_regs.core_done", "u_regs.core_busy"]
+to = ["u_regs.u_request_sync.meta", "u_regs.u_frontend.u_done_sync.meta", "u_regs.u_frontend.u_busy_sync.meta"]
+reason = "the register port's request, done and busy levels, each into a sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_frontend.held_write", "u_regs.u_frontend.held_addr", "u_regs.u_frontend.held_wdata"]
+reason = "the held write flag, address and data are loaded on the synchronised request edge and do not change under an access"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.core_rdata"]
+reason = "the held read data is taken once the synchronised done level is seen"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["u_clkctl.u_rst_adc0.sync", "u_clkctl.u_rst_adc1.sync"]
+to = ["u_ch*.u_receiver.u_adc_reset_sync.meta"]
+reason = "the converter reset's state enters the read side's sync_2ff"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["u_clkctl.u_rst_core.sync"]
+to = ["u_regs.u_frontend.u_core_reset_hold.*"]
+reason = "the core reset clears the front end's hold pair at once, and clk_reg releases it"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_core_n", "rst_adc0_n", "rst_adc1_n", "rst_reg_n"]
+reason = "each reset pin asserts at once and is released by its own reset_sync"
+
+[[crossing]]
+scheme = "reset"
+modes = ["shift"]
+from = ["rst_adc0_n", "rst_adc1_n"]
+to = ["u_ch*.u_receiver.u_adc_reset_sync.meta"]
+reason = "test mode takes each converter reset pin past its reset_sync, straight to the read side's sync_2ff"
+
+[[crossing]]
+scheme = "reset"
+modes = ["shift"]
+from = ["rst_core_n"]
+to = ["u_regs.u_frontend.u_core_reset_hold.*"]
+reason = "test mode takes the core reset pin past its reset_sync, straight to the front end's hold pair"
+
+
+
+# FROZEN
+# Release 1.2 changes metal and via layers alone, on release 1.1's routed
+# database: no cell is added, removed, moved or resized, fillers and fill stay.
+# The rerouted nets and the neighbours that the router moves take every
+# signal routing layer, met1 to met4, and the vias onto the cells' pins bring
+# li1 and mcon. The check holds the layers that it lists unchanged, so it
+# names the rest of the metal stack.
+[frozen]
+start = "build/madang_dfe_eco1/flow/results/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "base_layers"]
+layers = ["via4", "met5"]
+
+# ECO GOALS
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
