@@ -48,17 +48,19 @@ proc driver {net} {
   utl::error FLW 832 "Net [$net getName] has no driver."
 }
 
-# The register whose Q drives the named net, and its data pin.
-proc data_pin {register} {
+# A pin of the register whose Q drives the named net, from D:REG, SCD:REG or
+# SCE:REG.
+proc register_pin {reference} {
+  regexp {^([A-Z]+):(.*)$} $reference -> pin register
   foreach iterm [[find_net $register] getITerms] {
     if { [[$iterm getMTerm] getName] eq "Q" } {
-      set pin [[$iterm getInst] findITerm D]
-      if { $pin ne "NULL" } {
-        return $pin
+      set found [[$iterm getInst] findITerm $pin]
+      if { $found ne "NULL" } {
+        return $found
       }
     }
   }
-  utl::error FLW 833 "No register with its Q on $register."
+  utl::error FLW 833 "No register with its Q on $register and a pin $pin."
 }
 
 # MAP
@@ -78,13 +80,13 @@ while { [gets $map line] >= 0 } {
 }
 close $map
 
-# Data pins and their nets are read before any edit.
+# Register pins and their nets are read before any edit.
 set data_nets [dict create]
 foreach gate $gates {
   lassign $gate name kind drives inputs
-  foreach source [concat $drives [dict values $inputs]] {
-    if { [string match D:* $source] } {
-      set pin [data_pin [string range $source 2 end]]
+  foreach source [concat [split $drives ,] [dict values $inputs]] {
+    if { [regexp {^(D|SCD|SCE):} $source] } {
+      set pin [register_pin $source]
       dict set data_nets $source [list $pin [$pin getNet]]
     }
   }
@@ -164,8 +166,10 @@ proc neighbours {gate} {
   global gates places data_nets
   lassign $gate name kind drives inputs
   set points {}
-  if { [dict exists $data_nets $drives] } {
-    lappend points [centre [[lindex [dict get $data_nets $drives] 0] getInst]]
+  foreach pin [split $drives ,] {
+    if { [dict exists $data_nets $pin] } {
+      lappend points [centre [[lindex [dict get $data_nets $pin] 0] getInst]]
+    }
   }
   foreach other $gates {
     set other_name [lindex $other 0]
@@ -351,8 +355,10 @@ foreach gate $gates {
     }
     move_pin [$inst findITerm $pin] $net
   }
-  if { [dict exists $data_nets $drives] } {
-    move_pin [lindex [dict get $data_nets $drives] 0] $output
+  foreach pin [split $drives ,] {
+    if { [dict exists $data_nets $pin] } {
+      move_pin [lindex [dict get $data_nets $pin] 0] $output
+    }
   }
   lassign [centre $inst] x y
   puts $record [format "%-8s %-6s %-22s %8.1f %8.1f  %s" $name $kind [$inst getName] \
