@@ -105,7 +105,7 @@ else
 $(error RELEASE is 1.0, 1.1 or 1.2)
 endif
 
-.PHONY: supply eco-function eco2-function signoff-1.0 signoff-1.1 eco-frozen eco eco-source eco2 eco2-source all synth floorplan place cts grt route final gds image clock-report handoff integration signoff \
+.PHONY: supply reset-delay eco-function eco2-function signoff-1.0 signoff-1.1 eco-frozen eco eco-source eco2 eco2-source all synth floorplan place cts grt route final gds image clock-report handoff integration signoff \
 	early check check-scripts bench mutant-proofs ci model-test clean-flow FORCE
 .DELETE_ON_ERROR:
 
@@ -384,14 +384,18 @@ $(HANDOFF)/clock_report.txt: $(CHECK_REPORTS)/clock_report_slow.txt $(CHECK_REPO
 # the cell loads of a full sign-off run (IR_POWER_RUN). Every part runs before
 # a failure is returned.
 INTEGRATION_WORK := $(CHECK_BUILD)/integration
+# The reset pins' delays to the outputs come from the release's sign-off
+# extraction, since the timing views carry no such arc.
+RESET_DELAY := $(CHECK_REPORTS)/reset_delay.txt
 
-integration: handoff $(SRAM_LEFS)
+integration: handoff $(SRAM_LEFS) $(RESET_DELAY)
 	@mkdir -p $(INTEGRATION_WORK)
 	status=0; \
 	$(PYTHON) $(ROOT)/scripts/integration.py --tool $(OPENROAD_EXE) --views $(HANDOFF) --design $(DESIGN) \
 		--tech-lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef --cell-lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
 		--cell-liberty-dir $(CELL_LIB_DIR) --limits $(ROOT)/signoff/$(DESIGN).limits.toml \
 		--sdc func=$(SDC_func) --sdc shift=$(SDC_shift) --plan-sources $(POWER_SOURCES) \
+		--reset-delay $(RESET_DELAY) --interface $(ROOT)/doc/interface.rst \
 		--work $(INTEGRATION_WORK) | tee $(INTEGRATION_WORK)/integration.rpt || status=1; \
 	$(PYTHON) $(ROOT)/scripts/check_supply.py --def $(CHECK_RESULTS)/final.def $(addprefix --lef ,$(LEFS)) \
 		--sources $(INTEGRATION_WORK)/power.toml | tee $(INTEGRATION_WORK)/supply.rpt || status=1; \
@@ -511,7 +515,7 @@ signoff:
 	$(MAKE) --no-print-directory -f $(ROOT)/Makefile $(CHECK_LAYOUT)
 	mkdir -p $(dir $(SIGNOFF_OUT)) && rm -f $(SIGNOFF_OUT).failed
 	cd $(ROOT) && signoff run signoff/$(CHECK_NAME).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || touch $(SIGNOFF_OUT).failed
-	for target in check clock-report check-scripts scan-shift xcheck supply ir sdf-sim; do \
+	for target in check clock-report check-scripts scan-shift xcheck supply ir sdf-sim reset-delay; do \
 		$(MAKE) --no-print-directory -f $(ROOT)/Makefile $$target RELEASE=$(RELEASE) IR_POWER_RUN=$(SIGNOFF_OUT) \
 			SCAN_NETLIST=$(CHECK_RESULTS)/6_final.v SCAN_REPORT=$(CHECK_CHAINS) XCHECK_ROOT=$(CHECK_SOURCE) \
 			IR_DEF=$(CHECK_RESULTS)/final.def SDF_NETLIST=$(SIGNOFF_OUT)/layout/final.v \
@@ -545,6 +549,18 @@ check: $(CHECK_NETLIST) $(SRAM_LEFS)
 supply: $(CHECK_RESULTS)/final.def $(SRAM_LEFS)
 	$(PYTHON) $(ROOT)/scripts/check_supply.py --def $(CHECK_RESULTS)/final.def $(addprefix --lef ,$(LEFS)) \
 		--sources $(POWER_SOURCES)
+
+# The fall of each reset pin to the outputs that it clears, timed on the
+# release's sign-off extraction with one corner a session.
+reset-delay: $(RESET_DELAY)
+
+$(RESET_DELAY): $(SIGNOFF_OUT)/layout/final.v $(SIGNOFF_OUT)/parasitics/$(CORNER_slow).spef \
+		$(SIGNOFF_OUT)/parasitics/$(CORNER_fast).spef $(SDC_func) $(SRAM_LIBS) $(SRAM_LEFS) \
+		$(ROOT)/scripts/reset_delay.py $(ROOT)/flow/reset_delay.tcl
+	$(PYTHON) $(ROOT)/scripts/reset_delay.py --tool $(OPENROAD) $(addprefix --lef ,$(LEFS)) \
+		--netlist $(SIGNOFF_OUT)/layout/final.v --spef-dir $(SIGNOFF_OUT)/parasitics --sdc $(SDC_func) \
+		--cell-liberty-dir $(CELL_LIB_DIR) --sram-lib-dir $(FLOW_WORK)/lib \
+		--work $(CHECK_BUILD)/checks/reset_delay --report $@
 
 check-scripts:
 	$(PYTHON) $(ROOT)/scripts/run_cases.py $(ROOT)/tests/cases

@@ -228,6 +228,53 @@ asynchronously relies on the synchroniser and must declare that path itself.
 In shift, ``test_mode`` takes each reset straight from its pin to the
 registers, with the 20 ns budget of every shift port.
 
+Reset to outputs
+----------------
+
+A reset pin's fall reaches some outputs without a clock edge. The pin clears
+its synchroniser at once, and the synchroniser clears the registers that drive
+``out0_valid``, ``out1_valid``, ``anc_out_valid``, ``reg_ack``, ``reg_rdata``
+and ``scan_out``. :doc:`interface` (Resets) gives the delay for each reset pin
+and output group at both corners. The longest, ``rst_core_n`` to
+``out0_valid`` at ss_100C_1v60, is more than one ``clk_core`` period, so a chip
+register can still take ``out0_valid`` high at up to two ``clk_core`` edges
+after the fall. Logic that samples these outputs during a reset must ignore
+them for that long.
+
+In release 1.0 the same path took 9.987 ns (r15). The ECO's pattern count
+registers of channel 0 share the reset branch of ``u_ch0.u_stream.out_valid``,
+and the ECO's repair put two buffers on that branch and one between the
+register and the port, which adds 1.394 ns in release 1.1 (r24).
+
+We measure the delays with ``scripts/reset_delay.py`` on the release's own
+sign-off run: its netlist (``layout/final.v``) and its SPEF at each corner, one
+corner a timer session, with the committed functional constraints. Two things
+differ from sign-off's timing:
+
+* the timer's preset and clear arcs are on, since it leaves a flop's arc from
+  reset to output out by default;
+* the reset pins' ``set_max_delay`` and ``set_false_path -hold`` are removed in
+  the session (``unset_path_exceptions``), so that every path from a pin's fall
+  to an output is reported, early and late.
+
+The figures keep the constraints' 5% derates. A simulation with the timer's SDF
+therefore sees the outputs fall about 5% sooner than the maximum (10.843 ns for
+``out0_valid`` at ss_100C_1v60, r24). The script fails when a SPEF or Liberty
+file is missing, when the session fails or prints no figures, when a reset pin
+reaches no output, when an output lacks its early or its late path, and when a
+path runs through a driver without parasitics.
+
+The timing views carry no arc from a reset pin to an output. With the clear
+arcs on, the timer writes such an arc as a combinational one, and the chip's
+timer would then time it between the reset's input budget and the output's
+budget on ``clk_core`` as if it were synchronous. We leave the views as they
+are and give the figures in the interface. ``make integration`` reads the
+script's report and compares it, corner by corner, with the interface's table.
+It prints every figure and fails when one differs from the table by more than
+0.05 ns, when a reset reaches an output that the table does not list, or when a
+listed one is not reached, so a change to a reset tree shows until the table
+is updated.
+
 Scan
 ----
 

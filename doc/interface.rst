@@ -90,6 +90,75 @@ where none is given. Inputs are driven by ``sky130_fd_sc_hd__buf_4``, clocks by
 In functional use ``scan_en`` and ``test_mode`` are held at 0 and ``scan_in``
 is ignored. ``scan_out`` is 0 until the chains are stitched in the layout.
 
+Resets
+~~~~~~
+
+Each reset pin clears its domain as soon as it falls and is released on its
+own clock (:doc:`specification`, Resets). The fall reaches the outputs below
+without a clock edge, through the synchroniser's asynchronous clear, the
+reset's buffer tree and the clear of the register that drives the output, and
+each of them falls. ``scan_out`` follows the last register of its chain, which
+the reset clears too. The table gives the delay from the fall of the pin in
+functional use, timed on the sign-off extraction of release 1.1 with the
+constraints' 5% derates, input driver and output load (run r24). An output
+keeps its value from before the reset at least until the minimum at
+ff_n40C_1v95, and it is low by the maximum at ss_100C_1v60. No other output has
+an asynchronous path from a reset pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset pin
+     - outputs
+     - max at ss_100C_1v60 (ns)
+     - min at ff_n40C_1v95 (ns)
+     - max at ff_n40C_1v95 (ns)
+   * - ``rst_core_n``
+     - ``out0_valid``
+     - 11.381
+     - 3.464
+     - 3.834
+   * - ``rst_core_n``
+     - ``out1_valid``
+     - 9.960
+     - 3.032
+     - 3.354
+   * - ``rst_core_n``
+     - ``anc_out_valid``
+     - 7.945
+     - 2.413
+     - 2.671
+   * - ``rst_core_n``
+     - ``scan_out[5:0]``
+     - 9.119
+     - 1.797
+     - 3.069
+   * - ``rst_adc0_n``
+     - ``scan_out[6]``
+     - 5.462
+     - 1.692
+     - 1.872
+   * - ``rst_adc1_n``
+     - ``scan_out[7]``
+     - 6.178
+     - 1.821
+     - 2.017
+   * - ``rst_reg_n``
+     - ``reg_ack``
+     - 5.030
+     - 1.488
+     - 1.648
+   * - ``rst_reg_n``
+     - ``reg_rdata[31:0]``
+     - 5.629
+     - 1.408
+     - 1.890
+   * - ``rst_reg_n``
+     - ``scan_out[8]``
+     - 6.654
+     - 1.982
+     - 2.194
+
 Converter input
 ~~~~~~~~~~~~~~~
 
@@ -188,8 +257,9 @@ Ancillary bus
 ~~~~~~~~~~~~~
 
 ``anc_out_data`` and ``anc_out_valid`` equal ``anc_in_data`` and ``anc_in_valid``
-two ``clk_core`` cycles earlier. ``anc_out_valid`` is low during ``rst_core_n``
-and for two cycles after it.
+two ``clk_core`` cycles earlier. ``anc_out_valid`` falls within the delay given
+under Resets after ``rst_core_n`` falls, and it stays low for the rest of the
+reset and for two cycles after it.
 
 Register port
 ~~~~~~~~~~~~~
@@ -256,6 +326,10 @@ is written. Reset values apply at ``rst_core_n``.
      - ``STATUS``
      - RO, W1C
      - [0] ``LMS_BUSY`` (RO), [1] ``LMS_DONE``, [2] ``LMS_ABORTED``, [3] ``LMS_COLLISION``, [4] ``WRITE_DROPPED``
+   * - 0x05
+     - ``REVISION``
+     - RO
+     - [7:4] major, [3:0] minor release: 0x12 in release 1.2 (no reset value; see Revision code)
    * - 0x08 .. 0x0B
      - ``GAIN``
      - RW
@@ -318,6 +392,43 @@ is written. Reset values apply at ``rst_core_n``.
      - free-running ``clk_core`` cycle count
 
 ``N`` is the channel, 0 or 1, so channel 1's registers start at 0x20.
+
+Revision code
+~~~~~~~~~~~~~
+
+From release 1.2, ``REVISION`` (0x05) gives the release as an 8-bit code,
+``[7:4]`` the major and ``[3:0]`` the minor number: 0x12 in release 1.2. Bits
+31:8 read 0. The code is not a register and has no reset value of its own. No
+reset changes it, and writes to 0x05 are ignored like writes to an unlisted
+address. Releases 1.0 and 1.1 have no
+``REVISION`` and read 0 at 0x05, as at every unlisted address, so firmware that
+reads 0 there knows it runs on 1.0 or 1.1 and tells them apart by writing
+``CONTROL`` bit 12 and reading it back (1.1 keeps it, 1.0 reads 0).
+
+Each bit of the code is set in the layout by metal alone, so a later release
+that changes only metal and via layers states itself with a new code
+(:doc:`integration`, Revision code).
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - outcome
+   * - read of 0x05
+     - ``reg_rdata`` is the code, bits 31:8 are 0
+   * - write to 0x05
+     - ignored: no register changes, ``reg_rdata`` is 0 as for every write, and a
+       later read of 0x05 returns the code
+   * - read in the first ``clk_reg`` cycle after any reset ends
+     - performed normally and returns the code
+   * - ``rst_core_n`` while a read of 0x05 is outstanding
+     - as for every read in the register port's table. A read that the core
+       reset cuts is acknowledged once the reset has ended, with ``reg_rdata``
+       0. A read that the front end had not yet passed to the core when the
+       reset fell waits, is performed after the reset and returns the code.
+       The next read of 0x05 returns the code.
+   * - reads of 0x04 (``STATUS``) and of 0x06 and 0x07 (unlisted)
+     - unchanged: ``STATUS`` as above, 0 at 0x06 and 0x07
 
 SRAM access
 ~~~~~~~~~~~

@@ -503,3 +503,13 @@ record beside each row gives the paths, the diagnosis and what followed.
      - 0 (sign-off drc)
      - 49,917 placed; 1,748 added, 606 removed, 0 moved; 3,277 nets rerouted
      - ``r21_release.rst``
+   * - r24
+     - ``6d72921`` with the reset delay script, not committed; r21's sign-off run (release 1.1) and r15's extraction (release 1.0)
+     - reset pins' fall to the outputs, by the timer on the sign-off extraction at both corners; SDF runs of ``reset_core`` and ``reset_reg``; integration check with the reset stage
+     -
+     -
+     -
+     -
+     -
+     - ``rst_core_n`` to ``out0_valid`` 11.381 ns at ss (1.0: 9.987), 3.464 to 3.834 ns at ff
+     - ``r24_reset_to_output.rst``

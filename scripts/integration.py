@@ -18,10 +18,11 @@ TOP = "madang_dfe_top"
 INSTANCE = "u_dfe"
 MARGIN = 200.0  # um from the top die's edge to the block, a multiple of the strap pitch
 SITE = "unithd"
-STAGES = ("physical", "timing")
+STAGES = ("physical", "timing", "reset")
 EXCEPTIONS = ("set_false_path", "set_multicycle_path", "set_max_delay", "set_min_delay", "set_case_analysis",
               "set_disable_timing", "set_clock_groups", "set_clock_sense", "set_data_check")
 TOLERANCE = 0.005  # um
+RESET_TOLERANCE = 0.05  # ns between a measured reset-to-output delay and the interface's table
 
 
 class Report:
@@ -421,6 +422,84 @@ def timing(args, report, work, ports, views):
             print(f"  {group:<20}" + "".join(f"{summary[group][column]:>15.3f}" if column in summary[group] else f"{'':>15}"
                                          for column in columns))
 
+
+# RESET TO OUTPUTS
+# The timing views have no arc from a reset pin to an output, because the
+# timer writes them with clear and preset arcs off. The delays are measured on
+# the sign-off extraction instead (scripts/reset_delay.py) and held to the
+# table that the chip is given.
+def interface_resets(path):
+    """{(reset, outputs): {(corner, side): ns}} from the table under Resets in the interface."""
+    section = re.split(r"^Resets\n~+\n", Path(path).read_text(), maxsplit=1, flags=re.M)
+    if len(section) < 2 or ".. list-table::" not in section[1]:
+        return None
+    body = section[1].split(".. list-table::", 1)[1]
+    body = re.split(r"^\S", body, maxsplit=1, flags=re.M)[0]
+    rows = [[cell.strip() for cell in re.split(r"^     - ", row, flags=re.M)]
+            for row in re.split(r"^   \* - ", body, flags=re.M)[1:]]
+    if not rows:
+        return None
+    columns = [re.search(r"\b(min|max) at (\w+)", cell) for cell in rows[0][2:]]
+    if not columns or not all(columns):
+        return None
+    table = {}
+    for row in rows[1:]:
+        names = tuple(cell.replace("``", "") for cell in row[:2])
+        if len(row) != len(columns) + 2 or not all(re.fullmatch(r"\d+\.\d+", cell) for cell in row[2:]):
+            raise ValueError(f"cannot read the row of {' to '.join(names)}")
+        table[names] = {(column.group(2), column.group(1)): float(value) for column, value in zip(columns, row[2:])}
+    return table
+
+
+def measured_resets(path):
+    """{corner: {(reset, outputs): {side: ns}}} from the report of scripts/reset_delay.py."""
+    figures = {}
+    for corner, reset, outputs, low, high in re.findall(
+            r"^(\w+_\w+_\w+)\s+(rst_\w+)\s+(\S+)\s+(-?\d+\.\d+)\s+\S+\s+(-?\d+\.\d+)\s+\S+\s*$",
+            Path(path).read_text(), re.M):
+        figures.setdefault(corner, {})[(reset, outputs)] = {"min": float(low), "max": float(high)}
+    return figures
+
+
+def reset_outputs(args, report):
+    if not args.reset_delay or not args.interface:
+        report.check(False, "reset to outputs: no measured report (--reset-delay) or interface (--interface) given")
+        return
+    if not Path(args.reset_delay).is_file():
+        report.check(False, f"reset to outputs: no report {args.reset_delay}")
+        return
+    try:
+        table = interface_resets(args.interface)
+    except ValueError as error:
+        report.check(False, f"reset to outputs: {Path(args.interface).name}, {error}")
+        return
+    if not table:
+        report.check(False, f"reset to outputs: {Path(args.interface).name} has no table of reset delays under Resets")
+        return
+    measured = measured_resets(args.reset_delay)
+    source = re.search(r"^parasitics (\S+)", Path(args.reset_delay).read_text(), re.M)
+    report.note(f"reset delays of {args.reset_delay}, measured on {source.group(1) if source else 'an unnamed extraction'}")
+    corners = list(dict.fromkeys(corner for figures in table.values() for corner, _ in figures))
+    for corner in corners:
+        found = measured.get(corner, {})
+        documented = {key: {side: value for (place, side), value in figures.items() if place == corner}
+                      for key, figures in table.items()}
+        faults = [f"{reset} to {outputs} not measured" for reset, outputs in sorted(set(documented) - set(found))]
+        faults += [f"{reset} to {outputs} (max {found[(reset, outputs)]['max']:.3f} ns) missing from the table"
+                   for reset, outputs in sorted(set(found) - set(documented))]
+        for key in sorted(set(documented) & set(found)):
+            for side, value in documented[key].items():
+                if abs(found[key][side] - value) > RESET_TOLERANCE:
+                    faults.append(f"{key[0]} to {key[1]} {side} {found[key][side]:.3f} ns, table {value:.3f}")
+        report.check(bool(found) and not faults,
+                     f"reset to outputs at {corner}: {len(found)} measured on the sign-off extraction, each within "
+                     f"{RESET_TOLERANCE} ns of the interface's table" + (f"; {'; '.join(faults[:6])}" if faults else ""))
+        for (reset, outputs), figures in sorted(found.items()):
+            table_figures = ", ".join(f"{side} {value:.3f}" for side, value in documented.get((reset, outputs), {}).items())
+            report.note(f"{reset:<12}{outputs:<18}min {figures['min']:7.3f}  max {figures['max']:7.3f} ns"
+                        + (f"   (table: {table_figures})" if table_figures else ""))
+
+
 def main():
     parser = argparse.ArgumentParser(description="Place the block's abstract in a top die under the chip's met5 straps, "
                                      "and time a top of the block alone with its Liberty")
@@ -433,6 +512,8 @@ def main():
     parser.add_argument("--limits", required=True, help="limits TOML with the clocks and the port budgets")
     parser.add_argument("--sdc", action="append", required=True, help="MODE=PATH of each mode's constraints")
     parser.add_argument("--plan-sources", help="the block's planned feed points, to compare")
+    parser.add_argument("--reset-delay", help="report of scripts/reset_delay.py on the sign-off extraction")
+    parser.add_argument("--interface", help="interface document with the reset delays under Resets")
     parser.add_argument("--stages", nargs="+", choices=STAGES, default=list(STAGES))
     parser.add_argument("--work", required=True)
     parser.add_argument("--threads", type=int, default=4)
@@ -446,17 +527,20 @@ def main():
     if left_out:
         report.note(f"not run, left out by --stages: {', '.join(left_out)}")
 
-    netlist = views / f"{args.design}.v"
-    ports = netlist_ports(netlist, args.design) if netlist.is_file() else None
-    report.check(bool(ports), f"{netlist.name} gives the block's ports" + (f": {len(ports)}" if ports else ""))
-    if not ports:
-        sys.exit(1)
-    write_top(ports, args.design, work / "top.v")
+    if {"physical", "timing"} & set(args.stages):
+        netlist = views / f"{args.design}.v"
+        ports = netlist_ports(netlist, args.design) if netlist.is_file() else None
+        report.check(bool(ports), f"{netlist.name} gives the block's ports" + (f": {len(ports)}" if ports else ""))
+        if not ports:
+            sys.exit(1)
+        write_top(ports, args.design, work / "top.v")
 
     if "physical" in args.stages:
         physical(args, report, work, ports, views)
     if "timing" in args.stages:
         timing(args, report, work, ports, views)
+    if "reset" in args.stages:
+        reset_outputs(args, report)
 
     print(f"\n{report.failures} failed")
     sys.exit(1 if report.failures else 0)

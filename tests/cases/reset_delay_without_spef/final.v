@@ -1,0 +1,2 @@
+module madang_dfe ();
+endmodule
