@@ -482,9 +482,13 @@ $(ECO2_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_final.odb $(ROOT)/eco/1.2/revisio
 		ECO_MAP=$(ROOT)/eco/1.2/revision.map ECO_RESULTS=$(ECO2_RESULTS) > /dev/null
 	cp $(ECO_RESULTS)/6_final.sdc $(ECO2_RESULTS)/6_1_fill.sdc
 
+# The final report's slew, capacitance and fanout slacks, on extracted wires,
+# must not be negative, since no repair may follow a metal-only change.
 $(ECO2_RESULTS)/6_final.odb: $(ECO2_RESULTS)/6_1_fill.odb
 	cp $(ECO_RESULTS)/6_final.sdc $(ECO2_RESULTS)/6_final.sdc
 	$(ECO2_PNR_FLOW) do-6_report
+	awk '/^finish max_(slew|capacitance|fanout)_check_slack$$/ { getline; getline; count++; print; if ($$1 < 0) bad = 1 } \
+		END { exit (count != 3 || bad) }' $(ECO2_REPORTS)/6_finish.rpt
 
 $(ECO2_RESULTS)/final.def: $(ECO2_RESULTS)/6_final.odb
 	cp $(ECO2_RESULTS)/6_final.def $@

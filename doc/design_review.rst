@@ -278,3 +278,104 @@ worked are not listed.
        ``signoff/madang_dfe_eco1.toml`` the ECO's configuration with its
        ``[frozen]`` table.
      - ``make signoff`` from a clean checkout
+
+Release 1.2: revision code
+--------------------------
+
+The revision code of release 1.2 (:doc:`interface`, Revision code) was reviewed
+by a reviewer who had only the requirements, the specification and the change:
+the RTL patch, the spare-cell map, the metal-only script and the routed layout
+that they first gave, with its sign-off timing. The reviewer stepped the map's
+gates through the four core states for reads and writes of 0x05 and of 0x01,
+0x04, 0x07, 0x0D, 0x15, 0x25, 0x45, 0x85 and 0x31, traced each reset through
+the front end, and recomputed wire lengths, slews and slacks from the layout and
+the timing reports. The gates give exactly the RTL's function in every case,
+which the sign-off equivalence confirms, and the change adds no crossing. The
+layout that replaced the first one, with bits 2 to 4 on their scan multiplexers,
+was stepped through the same cases. Cases that worked are not listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 8 28 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1.2-1
+     - In the first layout bits 2 to 4 take their old data from an
+       ``o21ai_0`` that drove 4 to 9 um in 1.1 and then drives 67 to 133 um to
+       the spares beside the registers. At ss_100C_1v60 the slew is 1.59 ns at
+       ``_35123_/Y`` (bit 2), 1.17 ns (bit 4) and 0.98 ns (bit 3) against the
+       limit of 0.75 ns, and ``_35123_`` drives 28.9 fF against its 26.6 fF.
+       Bit 2 is still at 0.80 ns at tt_025C_1v80. Release 1.1 has no such
+       violation outside the SRAM pins.
+     - high
+     - The three ``o21ai_0`` nets stay as in 1.1. Each of these bits takes the
+       code through its register's scan multiplexer, with the enable at
+       ``scan_en`` or the read of 0x05 and the scan data at the chain while
+       ``scan_en`` is high and at the code otherwise.
+     - sign-off electrical check at ss_100C_1v60 and tt_025C_1v80
+   * - R1.2-2
+     - In the first layout the match is split over spare groups 1 and 8 and
+       joined in group 10, about 300 um from both the address and the state
+       registers. A ``nor2_2`` then drives 590 um on ``eco2_step`` (1.64 ns
+       and 95.5 fF against 86.1 fF at ss_100C_1v60), another 391 um on
+       ``eco2_addr54`` (1.12 ns) and a third 225 um on ``eco2_read``
+       (0.754 ns). The stage's own check estimates wires from placement and
+       reports slack alone, so it passed.
+     - high
+     - The match stays in the two groups nearest the address and the state
+       registers, and a ``buf_4`` drives each long run. The stage's final
+       report now fails on a negative slew, capacitance or fanout slack on the
+       extracted wires.
+     - sign-off electrical check at ss_100C_1v60 and tt_025C_1v80; the final
+       report's slacks (``make eco2``)
+   * - R1.2-3
+     - The change's count of rerouted nets differs by source: the map's stage
+       lists 63 nets whose pins changed, and sign-off's frozen check counts 76,
+       since it also counts the neighbours that the router moved. A reader of
+       one figure cannot check the other.
+     - low
+     - The integration notes and the release record give both, each with what
+       it counts. The goal on ``nets_rerouted`` records sign-off's figure
+       without a bound.
+     - ``make signoff`` (goals), ``reports/eco2_nets.txt``
+   * - R1.2-4
+     - A read of 0x05 is raised and ``rst_core_n`` falls 10 ns later. The front
+       end sees the core reset while it settles, waits, and performs the read
+       after the reset, so ``reg_ack`` rises with 0x12 where the interface
+       first gave 0. This holds for every reset that falls before the second
+       rising ``clk_reg`` edge after ``reg_req``. A read that the reset does
+       cut returns 0, which the detection rule takes for release 1.0 or 1.1.
+     - medium
+     - The row gives both outcomes, and firmware takes a 0 at 0x05 for release
+       1.0 or 1.1 only when a second read also returns 0.
+     - bench ``revision`` (both resets within 15 ns of ``reg_req`` returned
+       the code, the cut reads 0)
+   * - R1.2-5
+     - The specification says that each code bit is a spare multiplexer with
+       its other input on the tie's high or low output. In the first layout
+       bits 2 to 5 are NAND and NOR pairs, and a NOR pair holds its bit
+       inverted, so a release of 0x20 that follows the specification leaves
+       both NOR inputs where they are and reads 0x10. In the second layout
+       bit 6 is the NOR pair and bits 2 to 4 use the scan multiplexers. The
+       Revision code section of the integration notes, which the RTL comment
+       and the interface cite, does not exist.
+     - low
+     - The integration notes list each bit's cell, pin and tie level for 0
+       and 1, and the spares left (Revision code). The specification names
+       the three forms and points there, and the RTL comment cites the notes by
+       title and section.
+     - release 1.2's ``reports/eco2_spares.rpt`` against the notes' table
+   * - R1.2-6
+     - The interface tells 1.0 from 1.1 by writing ``CONTROL`` bit 12. On 1.1
+       that write turns channel 0's stream to pattern samples from
+       ``reg_ack`` on, and a plain write also replaces ``LMS_AUTO``, the
+       channels, the passes and ``MU_SHIFT``.
+     - low
+     - The interface gives that sequence: read ``CONTROL``, write it back with
+       bit 12 set while the streams are idle, read it, and restore the first
+       value.
+     - bench ``pattern_mode`` (read-back of ``CONTROL``)

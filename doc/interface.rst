@@ -401,9 +401,12 @@ From release 1.2, ``REVISION`` (0x05) gives the release as an 8-bit code,
 31:8 read 0. The code is not a register and has no reset value of its own. No
 reset changes it, and writes to 0x05 are ignored like writes to an unlisted
 address. Releases 1.0 and 1.1 have no
-``REVISION`` and read 0 at 0x05, as at every unlisted address, so firmware that
-reads 0 there knows it runs on 1.0 or 1.1 and tells them apart by writing
-``CONTROL`` bit 12 and reading it back (1.1 keeps it, 1.0 reads 0).
+``REVISION`` and read 0 at 0x05, as at every unlisted address. A read that a
+core reset cuts also returns 0 (see below), so firmware takes a 0 for release
+1.0 or 1.1 only when a second read returns 0 as well. It then tells them apart
+while the output streams are idle: it reads ``CONTROL``, writes the value back
+with bit 12 set, reads it again (1.1 keeps the bit, 1.0 reads 0) and writes the
+first value back, since the bit puts stream 0 in pattern mode on 1.1.
 
 Each bit of the code is set in the layout by metal alone, so a later release
 that changes only metal and via layers states itself with a new code

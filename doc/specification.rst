@@ -338,14 +338,20 @@ From release 1.2 the core's read multiplexer returns an 8-bit release code at
 ``REVISION`` (0x05), 0x12 in release 1.2, where 1.0 and 1.1 return 0 as for any
 unlisted address. The code is a constant, not a register: it adds no flop and no
 reset, and writes to 0x05 decode to nothing. In the RTL it is the parameter
-``REVISION_VALUE`` of ``register_port``. In the layout, which release 1.2 changes
-by metal alone, a read of 0x05 in the core's execute cycle selects, for each bit
-of ``core_rdata[7:0]``, a spare 2:1 multiplexer whose other input sits on the
-high or the low output of its spare group's tie cell; everything else reaches the
-held read data as before. A later metal-only release moves those inputs between
-the tie's two outputs. The held read data crosses to ``clk_reg`` as every read
-does (the ``core_rdata`` crossing, qualified by the synchronised done level), so
-the change adds no crossing.
+``REVISION_VALUE`` of ``register_port``.
+
+Release 1.2 changes the layout by metal alone, with spare cells of 1.1. A read
+of 0x05 in the core's execute cycle selects the code for ``core_rdata[7:0]``
+and leaves every other cycle as it was. Each code bit enters through one input
+of a spare gate that sits on the high or the low output of its group's tie
+cell: a 2:1 multiplexer or a NAND pair on the register's data pin, a NOR pair
+(which holds its bit inverted), or, for the three bits whose data pins are
+driven by the smallest cells, the scan multiplexer of the register, whose
+enable is then ``scan_en`` or the read of 0x05. A later metal-only release
+moves those inputs between the tie's two outputs, as the integration notes give
+bit by bit (Revision code). The held read data crosses to ``clk_reg`` as every
+read does (the ``core_rdata`` crossing, qualified by the synchronised done
+level), so the change adds no crossing.
 
 Clocks and gating
 -----------------

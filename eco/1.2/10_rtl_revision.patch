@@ -6,7 +6,7 @@
      localparam logic [31:0] CONFIG_VALUE = {16'd0, 8'(SETS), 4'd4, 4'(TAPS)};
 +    // Release code, [7:4] major and [3:0] minor. In the layout each bit comes
 +    // from a spare cell's input on a tie cell's high or low output, so that a
-+    // metal-only release can set it (doc/integration.rst, Revision code).
++    // metal-only release can set it (integration notes, Revision code).
 +    localparam logic [7:0] REVISION_VALUE = 8'h12;
  
      // ADDRESS MAP
