@@ -564,6 +564,123 @@ lie within about 15 um of the group's centre:
      - 2317.6
      - 900.5
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 changed in metal and via layers alone, by
+``make eco2`` on 1.1's finished database: it adds the read-only ``REVISION``
+register at 0x05 (:doc:`interface`, Revision code). No cell is added, removed,
+moved or resized, and the filler cells and the metal fill stay. Spare cells of
+1.1 carry the new logic, and only the nets whose pins change are routed again.
+The sign-off command's frozen check holds 1.1's cells and places, fill cells
+included, the ports, pins and pin order, the outline, the clock tree, and the
+via4 and met5 layers against 1.1's DEF.
+
+Revision code
+~~~~~~~~~~~~~
+
+Every bit of the code enters the read path through one input of a spare gate,
+wired to the low (``LO``) or high (``HI``) output of the ``conb_1`` tie of the
+gate's own group. A later metal-only release sets a bit by moving that input
+to the other output of the same tie. A NOR pair holds its bit inverted. The
+table is release 1.2's, from ``reports/eco2_spares.rpt`` of ``make eco2``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bit
+     - cell and pin
+     - form
+     - tie for 0
+     - tie for 1
+     - 0x12
+   * - 0
+     - ``spare_2_mux2_6/A0``
+     - multiplexer on the data pin
+     - ``LO``
+     - ``HI``
+     - 0
+   * - 1
+     - ``spare_0_mux2_6/A0``
+     - multiplexer on the data pin
+     - ``LO``
+     - ``HI``
+     - 1
+   * - 2
+     - ``spare_10_mux2_6/A0``
+     - multiplexer on the scan data pin
+     - ``LO``
+     - ``HI``
+     - 0
+   * - 3
+     - ``spare_5_mux2_6/A0``
+     - multiplexer on the scan data pin
+     - ``LO``
+     - ``HI``
+     - 0
+   * - 4
+     - ``spare_4_mux2_6/A0``
+     - multiplexer on the scan data pin
+     - ``LO``
+     - ``HI``
+     - 1
+   * - 5
+     - ``spare_2_nand2_0/B``
+     - NAND pair on the data pin
+     - ``LO``
+     - ``HI``
+     - 0
+   * - 6
+     - ``spare_2_nor2_2/B``
+     - NOR pair on the data pin
+     - ``HI``
+     - ``LO``
+     - 0
+   * - 7
+     - ``spare_0_nand2_0/B``
+     - NAND pair on the data pin
+     - ``LO``
+     - ``HI``
+     - 0
+
+Bits 2 to 4 use their register's scan multiplexer, whose enable is now
+``scan_en`` or the read of 0x05 (gates ``spare_4_nor2_2`` and
+``spare_4_inv_4``), because an ``o21ai_0`` drives each of their data pins and
+cannot drive a wire to the nearest spare. The match of the read itself takes
+groups 1 and 8. The map of gates to spares is ``eco/1.2/revision.map``.
+
+Later metal-only changes
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A later release of this kind starts from 1.2's finished database. It may take
+spare cells off their tie, wire their outputs and reroute the nets whose pins
+change, on li1 (vias onto pins), mcon and met1 to met4. It adds, removes,
+moves and resizes no cell, keeps the filler cells and the fill, and mends an
+antenna fault by a jump to another layer, never by a diode. A path that the
+change slows is mended by the choice of spare, or by a spare buffer already
+placed. Release 1.2 used 31 spare cells in seven groups. The spares left:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - logic spares left
+   * - ``spare_0``
+     - two ``nor2_2``, one ``inv_2``, two ``buf_4``
+   * - ``spare_1``, ``spare_2``
+     - two ``buf_4``
+   * - ``spare_4``
+     - two ``nand2_2``, one ``nor2_2``, one ``inv_2``, two ``buf_4``
+   * - ``spare_5``, ``spare_10``
+     - all but the ``mux2_2``
+   * - ``spare_8``
+     - one ``inv_2``
+   * - the other 21 groups
+     - all eleven
+
+Every group keeps its ``dfrtp_1`` and ``dlclkp_1``. The places of the groups
+are in the table of release 1.1 above.
+
 Open items
 ----------
 

@@ -503,6 +503,16 @@ record beside each row gives the paths, the diagnosis and what followed.
      - 0 (sign-off drc)
      - 49,917 placed; 1,748 added, 606 removed, 0 moved; 3,277 nets rerouted
      - ``r21_release.rst``
+   * - r22
+     - working tree at ``6d72921`` with ``eco/1.2`` (RTL patch as in ``72d7f12``)
+     - bench of release 1.2 on its patched copy: simulator and sign-off's function checks, broken copies and injected faults
+     -
+     -
+     -
+     -
+     -
+     - bench 18 of 18, coverage 99.8% / 98.2%, mutants 96.7% / 80.0%; 21 of 21 faults caught
+     - ``r22_revision_bench.rst``
    * - r24
      - ``6d72921`` with the reset delay script, not committed; r21's sign-off run (release 1.1) and r15's extraction (release 1.0)
      - reset pins' fall to the outputs, by the timer on the sign-off extraction at both corners; SDF runs of ``reset_core`` and ``reset_reg``; integration check with the reset stage
@@ -513,3 +523,13 @@ record beside each row gives the paths, the diagnosis and what followed.
      -
      - ``rst_core_n`` to ``out0_valid`` 11.381 ns at ss (1.0: 9.987), 3.464 to 3.834 ns at ff
      - ``r24_reset_to_output.rst``
+   * - r25
+     - working tree between ``72d7f12`` and ``83bea09``
+     - release 1.2's metal-only ECO, six maps judged on the final report, the last by sign-off's timing, frozen, equiv, routing and antenna checks
+     - +0.493 (sign-off, trial 6)
+     - 0.000
+     - +0.143 (sign-off)
+     - none
+     - 0 (router)
+     - 0 added, removed, moved or resized; 31 spares used; 63 nets with changed pins, 76 rerouted (sign-off)
+     - ``r25_metal_eco.rst``
