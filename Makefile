@@ -502,7 +502,13 @@ $(ECO2_REPORTS)/final.png: $(ECO2_RESULTS)/final.def $(ROOT)/flow/layout_image.t
 		LAYOUT_IMAGE=$@ LAYOUT_WIDTH=1000 LAYOUT_NETS=$(ECO2_REPORTS)/eco2_nets.txt $(OPENROAD) -exit -no_init -no_splash \
 		$(ROOT)/flow/layout_image.tcl > $(ECO2_LOGS)/6_layout_image.log 2>&1
 
-eco2: $(ECO2_RESULTS)/final.gds $(ECO2_REPORTS)/final.png
+# The spare groups around the register port, closer.
+$(ECO2_REPORTS)/final_spares.png: $(ECO2_RESULTS)/final.def $(ROOT)/flow/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_LEFS="$(LEFS)" LAYOUT_DEF=$(ECO2_RESULTS)/final.def \
+		LAYOUT_IMAGE=$@ LAYOUT_WIDTH=1000 LAYOUT_NETS=$(ECO2_REPORTS)/eco2_nets.txt LAYOUT_AREA="1080 660 1730 1160" \
+		$(OPENROAD) -exit -no_init -no_splash $(ROOT)/flow/layout_image.tcl > $(ECO2_LOGS)/6_layout_spares.log 2>&1
+
+eco2: $(ECO2_RESULTS)/final.gds $(ECO2_REPORTS)/final.png $(ECO2_REPORTS)/final_spares.png
 
 # SIGN-OFF
 # Everything from the RTL to the GDS, then the sign-off command and the

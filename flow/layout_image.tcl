@@ -24,5 +24,9 @@ if { [info exists ::env(LAYOUT_NETS)] } {
 }
 
 # The supply pins cover the whole core on met4, so the grid is left out.
-save_image -width $::env(LAYOUT_WIDTH) -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+set area {}
+if { [info exists ::env(LAYOUT_AREA)] } {
+  set area [list -area $::env(LAYOUT_AREA)]
+}
+save_image -width $::env(LAYOUT_WIDTH) {*}$area -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   $::env(LAYOUT_IMAGE)
