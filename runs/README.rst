@@ -533,3 +533,13 @@ record beside each row gives the paths, the diagnosis and what followed.
      - 0 (router)
      - 0 added, removed, moved or resized; 31 spares used; 63 nets with changed pins, 76 rerouted (sign-off)
      - ``r25_metal_eco.rst``
+   * - r26
+     - ``d916729``, release 1.1 again: ``make signoff-1.1`` on a clean clone (59 min 0 s)
+     - GDS of 1.0 and 1.1, whole sign-off of ``madang_dfe_eco1`` (OPEN on the four ``tool:`` rows), own checks
+     - +0.616 (sign-off)
+     - 0.000
+     - +0.143 (sign-off)
+     - none
+     - 0 (sign-off drc)
+     - as r21
+     - ``r26_release_11_again.rst``
