@@ -581,12 +581,17 @@ bench:
 	$(PYTHON) $(ROOT)/scripts/bench.py --probes --work build/checks/bench/probes
 
 # The survivors of the mutant check that no run can catch, proved equivalent at the TAPS counts named in
-# tests/mutants/README.rst. Every proof runs before a failure is returned.
+# tests/mutants/README.rst, and the four faults of release 1.1's pattern logic that change no output, each
+# on both channels where it lies in the register port (seven single-thread proofs side by side). Every
+# proof runs before a failure is returned.
 mutant-proofs:
 	status=0; \
 	for proof in "101 4" "110 4" "110 5"; do \
 		set -- $$proof; $(PYTHON) $(ROOT)/scripts/prove_mutant.py --mutant $$1 --taps $$2 | tail -n 1 || status=1; \
 	done; \
+	printf '%s\n' "seen_no_reset 0" "wake_every_write 0" "wake_every_write 1" "wake_or 0" "wake_or 1" \
+		"wake_no_reset 0" "wake_no_reset 1" | xargs -P 7 -L 1 bash -o pipefail -c \
+		'$(PYTHON) $(ROOT)/scripts/prove_pattern_fault.py --fault $$0 --channel $$1 | tail -n 1' || status=1; \
 	exit $$status
 
 # CONTINUOUS INTEGRATION
