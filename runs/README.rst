@@ -513,6 +513,16 @@ record beside each row gives the paths, the diagnosis and what followed.
      -
      - bench 18 of 18, coverage 99.8% / 98.2%, mutants 96.7% / 80.0%; 21 of 21 faults caught
      - ``r22_revision_bench.rst``
+   * - r23
+     - working tree at ``72d7f12`` to ``e23e382``, release 1.1's patched copy
+     - proofs that the four pattern faults of release 1.1 change no output
+     -
+     -
+     -
+     -
+     -
+     - 4 of 4 proved equivalent (7 proofs, both channels); 3 bad shadows give counterexamples
+     - ``r23_pattern_fault_proofs.rst``
    * - r24
      - ``6d72921`` with the reset delay script, not committed; r21's sign-off run (release 1.1) and r15's extraction (release 1.0)
      - reset pins' fall to the outputs, by the timer on the sign-off extraction at both corners; SDF runs of ``reset_core`` and ``reset_reg``; integration check with the reset stage

@@ -195,7 +195,6 @@ Not run
   bench on them in the simulator.
 * The equivalence checker of the flow. It gave no answer on 101 and 110.
 * ``TAPS`` other than 4, and the bad inputs on channel 1.
-* ``make mutant-proofs`` itself, whose loop does not take these proofs yet.
 
 ``make mutant-proofs`` now runs the seven proofs side by side after the three
 of release 1.0: all ten passed in 1 min 47 s of wall time, with a whole
