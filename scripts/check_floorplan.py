@@ -337,14 +337,46 @@ def check_scan(design, report, final=False):
             net = pins_on[(component, inputs[0])]
         return None, gate
 
+    # Nets that scan_en holds at a level while it is high, through buffers,
+    # inverters and gates that one input forces. A metal fix may widen a scan
+    # enable to scan_en OR something, or put a multiplexer with such a select
+    # in a chain.
+    forcing = {"nor2": (1, 0), "or2": (1, 1), "nand2": (0, 1), "and2": (0, 0)}
+    enable = pins_on.get(("PIN", "scan_en"))
+    levels = {enable: 1} if enable else {}
+    stack = [enable] if enable else []
+    while stack:
+        net = stack.pop()
+        for component, pin in loads.get(net, []):
+            if component == "PIN":
+                continue
+            function = re.search(r"__([a-z]+\d?)_\d+$", master_of(component))
+            function = function.group(1) if function else ""
+            if is_buffer(component):
+                output, level = pins_on.get((component, "X")), levels[net]
+            elif is_inverter(component):
+                output, level = pins_on.get((component, "Y")), levels[net] ^ 1
+            elif function in forcing and levels[net] == forcing[function][0]:
+                output = pins_on.get((component, "Y"), pins_on.get((component, "X")))
+                level = forcing[function][1]
+            else:
+                continue
+            if output is not None and output not in levels:
+                levels[output] = level
+                stack.append(output)
+
     def through_buffers(net, inverted=False):
-        """Loads of a net, looking through buffers and the pairs of inverters
-        that repair puts in; a load behind an odd number of them is left out."""
+        """Loads of a net, looking through buffers, the pairs of inverters
+        that repair puts in and multiplexers that scan_en holds on this input;
+        a load behind an odd number of inverters is left out."""
         found = []
         for component, pin in loads.get(net, []):
             if component != "PIN" and is_inverter(component):
                 found.extend(through_buffers(pins_on.get((component, "Y")), not inverted))
             elif component != "PIN" and is_buffer(component):
+                found.extend(through_buffers(pins_on.get((component, "X")), inverted))
+            elif component != "PIN" and pin in ("A0", "A1") and (component, "S") in pins_on \
+                    and levels.get(pins_on[(component, "S")]) == (pin == "A1"):
                 found.extend(through_buffers(pins_on.get((component, "X")), inverted))
             elif not inverted:
                 found.append((component, pin))
@@ -400,9 +432,8 @@ def check_scan(design, report, final=False):
         report.check(spread <= CHAIN_BALANCE, f"clk_core chains of {min(core_lengths)} to {max(core_lengths)} flops differ by {100 * spread:.1f}%, at most {100 * CHAIN_BALANCE:.0f}%")
     report.check(in_chain == scan_flops, f"{len(in_chain)} of {len(scan_flops)} scan flops are in a chain")
 
-    enable = pins_on.get(("PIN", "scan_en"))
-    enabled = {component for component, pin in through_buffers(enable) if pin == "SCE"} if enable else set()
-    report.check(scan_flops <= enabled, f"scan_en reaches {len(enabled & scan_flops)} of {len(scan_flops)} scan flops through buffers")
+    enabled = {name for name in scan_flops if levels.get(pins_on.get((name, "SCE"))) == 1}
+    report.check(scan_flops <= enabled, f"scan_en holds the scan enable of {len(enabled & scan_flops)} of {len(scan_flops)} scan flops high")
 
 
 if __name__ == "__main__":

@@ -131,9 +131,52 @@ class Netlist:
             return "buffer"
         if pins == {"A", "Y"}:
             return "inverter"
+        if pins == {"A0", "A1", "S", "X"}:
+            return "mux"
         if "GCLK" in pins:
             return "clock gate"
         return "other"
+
+
+# SHIFT LEVELS
+# Nets that scan_en holds at a level while it is high. A metal fix may put a
+# multiplexer in a chain whose select is such a net, or widen a scan enable
+# to scan_en OR something; both are followed.
+FORCING = {"nor2": (1, 0), "or2": (1, 1), "nand2": (0, 1), "and2": (0, 0)}
+
+
+def shift_levels(netlist):
+    levels = {"scan_en": 1}
+    stack = ["scan_en"]
+    while stack:
+        net = stack.pop()
+        for instance, pin in netlist.loads.get(net, []):
+            if instance == "":
+                outputs = [(pin, levels[net])]
+            else:
+                kind = netlist.kind(instance)
+                pins = netlist.pins[instance]
+                function = re.search(r"__([a-z]+\d?)_\d+$", netlist.cells[instance])
+                function = function.group(1) if function else ""
+                if kind == "buffer":
+                    outputs = [(pins.get("X"), levels[net])]
+                elif kind == "inverter":
+                    outputs = [(pins.get("Y"), levels[net] ^ 1)]
+                elif function in FORCING and levels[net] == FORCING[function][0]:
+                    outputs = [(pins.get("Y", pins.get("X")), FORCING[function][1])]
+                else:
+                    outputs = []
+            for output, level in outputs:
+                if output is not None and output not in levels:
+                    levels[output] = level
+                    stack.append(output)
+    return levels
+
+
+def passed_input(netlist, instance, levels):
+    """The input that a multiplexer passes while scan_en is high, if its select is held."""
+    select = levels.get(netlist.pins[instance].get("S"))
+    return None if select is None else ("A1" if select else "A0")
 
 
 # TRACING
@@ -159,6 +202,8 @@ def forward(netlist, net):
                 stack.append((netlist.pins[instance].get("X"), inverted))
             elif kind == "inverter" and pin == "A":
                 stack.append((netlist.pins[instance].get("Y"), inverted ^ 1))
+            elif kind == "mux" and pin == passed_input(netlist, instance, netlist.levels):
+                stack.append((netlist.pins[instance].get("X"), inverted))
             elif kind == "scan flop" and pin == "SCD":
                 scan_inputs.append((instance, inverted))
     return scan_inputs, ports
@@ -182,6 +227,8 @@ def backward(netlist, net):
         elif kind == "inverter":
             net = netlist.pins[instance].get("A")
             inverted ^= 1
+        elif kind == "mux" and passed_input(netlist, instance, netlist.levels):
+            net = netlist.pins[instance].get(passed_input(netlist, instance, netlist.levels))
         elif kind == "scan flop" and pin == "Q":
             return ("flop", instance), inverted
         else:
@@ -290,6 +337,7 @@ def main():
         print(f"no netlist {netlist_path}")
         sys.exit(1)
     netlist = Netlist(netlist_path)
+    netlist.levels = shift_levels(netlist)
 
     failures = []
     report = {}
