@@ -553,3 +553,13 @@ record beside each row gives the paths, the diagnosis and what followed.
      - 0 (sign-off drc)
      - as r21
      - ``r26_release_11_again.rst``
+   * - r27
+     - ``c2549cf``, release candidate 1.2: ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone (62 min 16 s)
+     - GDS of 1.0, 1.1 and 1.2, whole sign-off of ``madang_dfe_eco2`` (OPEN on the four ``tool:`` rows), own checks: scan shift and floorplan check failed on chain 0
+     - +0.493 (sign-off)
+     - 0.000
+     - +0.143 (sign-off)
+     - none
+     - 0 (sign-off drc)
+     - 49,917 placed; 0 added, removed, moved or resized; 76 nets rerouted
+     - ``r27_release_candidate.rst``
