@@ -25,6 +25,7 @@ class Netlist:
         self.inputs = set()
         self.outputs = set()
         self.parse(COMMENT.sub(" ", Path(path).read_text()))
+        self.levels = shift_levels(self)
 
     def parse(self, text):
         tokens = TOKEN.findall(text)
@@ -337,7 +338,6 @@ def main():
         print(f"no netlist {netlist_path}")
         sys.exit(1)
     netlist = Netlist(netlist_path)
-    netlist.levels = shift_levels(netlist)
 
     failures = []
     report = {}
