@@ -576,6 +576,39 @@ The sign-off command's frozen check holds 1.1's cells and places, fill cells
 included, the ports, pins and pin order, the outline, the clock tree, and the
 via4 and met5 layers against 1.1's DEF.
 
+Figures that moved
+~~~~~~~~~~~~~~~~~~
+
+The figures of release 1.2 come from the release run r28
+(``runs/r28_release.rst``). Those that moved from release 1.1 (r21):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.1
+     - 1.2
+   * - block setup at ss (sign-off, func)
+     - +0.616 ns
+     - +0.493 ns, at ``core_rdata[0]``
+   * - top setup and hold, func (ss, ff)
+     - +1.428, +0.129 ns
+     - +1.427, +0.129 ns
+   * - ``clk_core`` insertion and skew at ss
+     - 3.157, 0.421 ns
+     - 3.160, 0.425 ns
+   * - ``clk_core`` insertion and skew at ff
+     - 1.186, 0.158 ns
+     - 1.187, 0.159 ns
+   * - ``rst_core_n`` to ``out0_valid`` at ss, at ff
+     - 11.381, 3.464 to 3.834 ns
+     - 11.388, 3.466 to 3.835 ns
+
+The clock tree's cells, places and sinks are those of 1.1. The router moved a
+jog of 3 um of one leaf net beside spare group 2, which the extraction sees.
+The pins, the abstract, the port budgets and the IR figures are unchanged. The
+views of 1.2 are in ``build/madang_dfe_eco2/handoff/``.
+
 Revision code
 ~~~~~~~~~~~~~
 

@@ -563,3 +563,13 @@ record beside each row gives the paths, the diagnosis and what followed.
      - 0 (sign-off drc)
      - 49,917 placed; 0 added, removed, moved or resized; 76 nets rerouted
      - ``r27_release_candidate.rst``
+   * - r28
+     - ``c774bab``, release 1.2: ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone (50 min 53 s), then ``make handoff integration``
+     - GDS of 1.0, 1.1 and 1.2, whole sign-off of ``madang_dfe_eco2`` (OPEN on the four ``tool:`` rows), own checks, views, integration check, record
+     - +0.493 (sign-off)
+     - 0.000
+     - +0.143 (sign-off)
+     - none
+     - 0 (sign-off drc)
+     - 49,917 placed; 0 added, removed, moved or resized; 31 spares used; 76 nets rerouted
+     - ``r28_release.rst``

@@ -29,3 +29,18 @@ madang_dfe_eco1,setup_slack_ns,0.615925
 madang_dfe_eco1,synth_cells,38809
 madang_dfe_eco1,timed_endpoints,32854
 madang_dfe_eco1,wire_length_um,3.05389e+06
+madang_dfe_eco2,bench_cycles_per_sample,4.5
+madang_dfe_eco2,bench_equalizer_cycles,4
+madang_dfe_eco2,cell_area_um2,523078
+madang_dfe_eco2,core_area_um2,4.5604e+06
+madang_dfe_eco2,die_area_um2,4.65735e+06
+madang_dfe_eco2,excepted_endpoints,520
+madang_dfe_eco2,exceptions,28
+madang_dfe_eco2,hold_slack_ns,0.142977
+madang_dfe_eco2,max_delays_ns,11.111
+madang_dfe_eco2,period_ns,11.111
+madang_dfe_eco2,power_mw,151.767
+madang_dfe_eco2,setup_slack_ns,0.49263
+madang_dfe_eco2,synth_cells,39268
+madang_dfe_eco2,timed_endpoints,32854
+madang_dfe_eco2,wire_length_um,3.06079e+06
