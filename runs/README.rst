@@ -573,3 +573,13 @@ record beside each row gives the paths, the diagnosis and what followed.
      - 0 (sign-off drc)
      - 49,917 placed; 0 added, removed, moved or resized; 31 spares used; 76 nets rerouted
      - ``r28_release.rst``
+   * - r29
+     - ``c774bab``, release 1.0 again: ``make signoff-1.0`` in r28's clone (52 min 5 s)
+     - whole sign-off of ``madang_dfe`` (OPEN on the four ``tool:`` rows), own checks
+     - +0.617 (sign-off)
+     - 0.000
+     - +0.113 (sign-off)
+     - none
+     - 0 (sign-off drc)
+     - as r14
+     - ``r29_release_10_again.rst``
