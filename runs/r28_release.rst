@@ -93,5 +93,5 @@ reset delays of all nine pin and output pairs lie within 0.05 ns of the
 interface's table at both corners. Supply check and IR from the chip's straps
 pass (7.905 mV VGND, 6.931 mV VPWR).
 
-Not run here: ``make signoff-1.0`` (last in r20), and the probe bench on the
+Not run here: ``make signoff-1.0`` (run after it in the same clone, r29), and the probe bench on the
 netlist.
