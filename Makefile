@@ -71,6 +71,14 @@ ECO2_RESULTS := $(ECO2_FLOW_WORK)/results
 ECO2_REPORTS := $(ECO2_FLOW_WORK)/reports
 ECO2_LOGS := $(ECO2_FLOW_WORK)/logs
 
+# Release 2.0 is a new layout from a copy of the sources with the patches of
+# 1.1, 1.2 and its own, in a build folder of its own. Its outline, pins and
+# pin order are those of 1.x.
+V2 := $(DESIGN)_v2
+V2_BUILD := $(ROOT)/build/$(V2)
+V2_SOURCE := $(V2_BUILD)/source
+V2_PATCHES := $(sort $(wildcard $(ROOT)/eco/2.0/*.patch))
+
 ifeq ($(RELEASE),1.0)
 CHECK_NAME := $(DESIGN)
 CHECK_BUILD := $(BUILD)
@@ -105,7 +113,7 @@ else
 $(error RELEASE is 1.0, 1.1 or 1.2)
 endif
 
-.PHONY: supply reset-delay eco-function eco2-function signoff-1.0 signoff-1.1 eco-frozen eco eco-source eco2 eco2-source all synth floorplan place cts grt route final gds image clock-report handoff integration signoff \
+.PHONY: v2-source v2-function supply reset-delay eco-function eco2-function signoff-1.0 signoff-1.1 eco-frozen eco eco-source eco2 eco2-source all synth floorplan place cts grt route final gds image clock-report handoff integration signoff \
 	early check check-scripts bench mutant-proofs ci model-test clean-flow FORCE
 .DELETE_ON_ERROR:
 
@@ -613,6 +621,17 @@ eco-function: eco-source
 	cd $(ECO_SOURCE) && $(PYTHON) model/test_model.py
 	cd $(ROOT) && signoff run signoff/$(ECO).toml --only lock,design,bench,coverage,mutants \
 		--out $(ROOT)/build/signoff/ci-eco1-function
+
+# Release 2.0's copy of the sources and its function checks.
+v2-source: $(V2_BUILD)/design.json
+
+$(V2_BUILD)/design.json: $(ECO_PATCHES) $(ECO2_PATCHES) $(V2_PATCHES) $(addprefix $(ROOT)/,$(ECO_COPIED))
+	$(PYTHON) $(ROOT)/scripts/eco_source.py --out $(V2_SOURCE) --design $@ $(ECO_PATCHES) $(ECO2_PATCHES) $(V2_PATCHES)
+
+v2-function: v2-source
+	cd $(V2_SOURCE) && $(PYTHON) model/test_model.py
+	cd $(ROOT) && signoff run signoff/$(V2).toml --only lock,design,bench,coverage,mutants \
+		--out $(ROOT)/build/signoff/ci-v2-function
 
 # Release 1.2's function checks on its copy of the sources.
 eco2-function: eco2-source
