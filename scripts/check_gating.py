@@ -55,34 +55,49 @@ def main():
             if masters[master].pins.get(pin, ["INPUT"])[0] == "OUTPUT":
                 drivers[resolve(net)] = (master, name, pins)
 
+    def region_of(gate):
+        return next((region for region in GATES if re.search(rf"(^|[./]){region}([./]|$)", gate)), None)
+
     def source(net):
-        """Clock port and nearest regional gate that drive a clock net."""
-        gate = None
+        """Clock port, regional gate and local gates that drive a clock net."""
+        region = None
+        local = []
         seen = set()
         while net in drivers and net not in seen:
             seen.add(net)
             master, name, pins = drivers[net]
             if "dlclkp" in master:
-                gate = gate or name
+                if region_of(name):
+                    region = region or region_of(name)
+                elif region is None:
+                    local.append(name)
+                else:
+                    return None, region, local
                 net = resolve(pins["CLK"])
             else:
                 inputs = [pin for pin in pins if masters[master].pins[pin][0] == "INPUT"]
                 if len(inputs) != 1:
-                    return None, gate
+                    return None, region, local
                 net = resolve(pins[inputs[0]])
-        return net, gate
+        return net, region, local
 
+    # A local gate must stand below a regional one, never on the ungated trunk.
     counts = {gate: 0 for gate in GATES}
+    local_counts = {}
+    misplaced = set()
     ungated = other = 0
     for master, name, pins in instances:
         if not FLOP.search(master):
             continue
         clock_pin = "CLK" if "CLK" in pins else "CLK_N"
-        port, gate = source(resolve(pins[clock_pin]))
+        port, region, local = source(resolve(pins[clock_pin]))
         if port != args.clock:
             other += 1
             continue
-        region = next((region for region in GATES if gate and re.search(rf"(^|[./]){region}([./]|$)", gate)), None)
+        for gate in local:
+            local_counts[gate] = local_counts.get(gate, 0) + 1
+            if region is None:
+                misplaced.add(gate)
         if region:
             counts[region] += 1
         else:
@@ -96,9 +111,14 @@ def main():
     for region, count in counts.items():
         print(f"{region:12s} {count:6d}")
     print(f"{'ungated':12s} {ungated:6d}")
+    if local_counts:
+        print(f"behind local gates: {sum(local_counts.values())} flops, {len(local_counts)} gates")
+    for gate in sorted(misplaced):
+        print(f"FAIL: local gate {gate} is not behind a regional gate")
     print(f"{args.clock} flops behind the gates: {share:.1f}% of {total} (least {args.limit:.0f}%); on other clocks: {other}")
     if share < args.limit:
         print(f"FAIL: {share:.1f}% of {args.clock} flops are gated, below {args.limit:.0f}%")
+    if share < args.limit or misplaced:
         sys.exit(1)
 
 
