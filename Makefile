@@ -113,7 +113,7 @@ else
 $(error RELEASE is 1.0, 1.1 or 1.2)
 endif
 
-.PHONY: v2-source v2-function supply reset-delay eco-function eco2-function signoff-1.0 signoff-1.1 eco-frozen eco eco-source eco2 eco2-source all synth floorplan place cts grt route final gds image clock-report handoff integration signoff \
+.PHONY: power-record power-loads v2-source v2-function supply reset-delay eco-function eco2-function signoff-1.0 signoff-1.1 eco-frozen eco eco-source eco2 eco2-source all synth floorplan place cts grt route final gds image clock-report handoff integration signoff \
 	early check check-scripts bench mutant-proofs ci model-test clean-flow FORCE
 .DELETE_ON_ERROR:
 
@@ -582,6 +582,21 @@ $(RESET_DELAY): $(SIGNOFF_OUT)/layout/final.v $(SIGNOFF_OUT)/parasitics/$(CORNER
 
 check-scripts:
 	$(PYTHON) $(ROOT)/scripts/run_cases.py $(ROOT)/tests/cases
+
+# POWER
+# Where a sign-off run's power goes, and how often each large register group
+# loads on the workload (RTL of release 1.2 with the probe of tests/power).
+POWER_RUN ?= $(ROOT)/build/signoff/full
+POWER_BEFORE ?=
+POWER_SOURCE ?= $(ECO2_SOURCE)
+POWER_REGISTERS ?= $(ECO2_BUILD)/synth/registers.tsv
+
+power-record:
+	$(PYTHON) $(ROOT)/scripts/power_record.py $(POWER_BEFORE) $(POWER_RUN)
+
+power-loads:
+	$(PYTHON) $(ROOT)/scripts/load_share.py --source $(POWER_SOURCE) --run $(POWER_RUN) \
+		--registers $(POWER_REGISTERS) --work $(ROOT)/build/checks/power_loads
 
 # The testbench in the simulator, as design.json gives it and as the probe bench.
 bench:
