@@ -583,3 +583,13 @@ record beside each row gives the paths, the diagnosis and what followed.
      - 0 (sign-off drc)
      - as r14
      - ``r29_release_10_again.rst``
+   * - r30
+     - ``790e052`` scripts on r28's sign-off run and release 1.2's RTL
+     - power by cell group and unit; load share of 114 register groups on the workload
+     -
+     -
+     -
+     -
+     -
+     - 151.8 mW (84.0 SRAM adder, 11.45 banks, 56.3 cells); 9.84 mW of local-gate saving, 5.39 in the half-bands
+     - ``r30_power_record.rst``
