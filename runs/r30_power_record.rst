@@ -14,7 +14,7 @@ Sign-off gives 151.8 mW at tt_025C_1v80 on the run ``test=workload``
 (129.0 us, every pin annotated). Of that, 84.0 mW is the 12 mW that
 ``signoff/madang_dfe_eco2.limits.toml`` adds to each of the seven SRAMs, and
 11.45 mW is the four coefficient banks' own Liberty power (2.83 to 2.86 mW
-each, their read port clocked in every channel cycle). The cells take 56.3 mW.
+each). The cells take 56.3 mW.
 
 .. list-table:: Sign-off power figures
    :header-rows: 1
