@@ -12,6 +12,14 @@ else
 SYNTH_DIR := $(abspath build/madang_dfe/synth_taps$(TAPS))
 endif
 
+# Release 2.0 synthesizes its patched copy of the sources in its own build folder, and the equivalence
+# proof reads that copy's files once it exists.
+ifeq ($(RELEASE),2.0)
+SYNTH_DIR := $(abspath build/madang_dfe_v2/synth)
+SYNTH_DESIGN := $(abspath build/madang_dfe_v2/design.json)
+SYNTH_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(SYNTH_DESIGN))
+endif
+
 SRAM_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAM_VIEWS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
 SYNTH_LIBS := $(SRAM_VIEWS:%=$(SYNTH_DIR)/lib/%.lib)
@@ -26,7 +34,11 @@ $(SYNTH_DIR)/lib/%.lib: $(SRAM_KIT)/lib/%_TT_1p8V_25C.lib
 	sed '/max_transition *: *0\.04 *;/d' $< > $@
 
 # NETLIST
+ifeq ($(RELEASE),2.0)
+$(SYNTH_DIR)/$(SYNTH_TOP).v: $(SYNTH_DESIGN) $(SYNTH_SDC) tools/synth.tcl $(SYNTH_LIBS)
+else
 $(SYNTH_DIR)/$(SYNTH_TOP).v: design.json $(SYNTH_RTL) $(SYNTH_SDC) tools/synth.tcl $(SYNTH_LIBS)
+endif
 	rm -rf $(SYNTH_DIR)/stages
 	SYNTH_DIR=$(SYNTH_DIR) SYNTH_THREADS=$(THREADS) SYNTH_TAPS=$(TAPS) \
 	    gatesyn tools/synth.tcl $(SYNTH_RTL) > $(SYNTH_DIR)/synth.log 2>&1 \

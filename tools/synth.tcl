@@ -41,6 +41,13 @@ read_sdc -read_dir /opt/signoff constraints/madang_dfe.sdc
 # The floorplan finds the three regional gates by name, so they stay as written.
 set_dont_touch [get_cells u_clkctl.u_gate_*.u_cell]
 
+# Each bit of the revision code comes from a tie cell of its own, whose other output a metal-only
+# release can take, so these cells stay where they are.
+set revision_ties [get_cells -quiet u_regs.u_revision_bit*.u_cell]
+if {[llength $revision_ties] > 0} {
+    set_dont_touch $revision_ties
+}
+
 # SYNTHESIS
 synthesize -stages $out/stages
 
