@@ -1,6 +1,21 @@
 ROOT := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 DESIGN := madang_dfe
+
+# RELEASES
+# Release 1.0 is the first layout, 1.1 its routed database changed by an ECO,
+# 1.2 1.1's changed in metal and via layers alone, and 2.0 a new layout from
+# a copy of the sources with the patches of 1.1, 1.2 and eco/2.0. The flow's
+# stages below build 1.0 in build/madang_dfe, or 2.0 in build/madang_dfe_v2
+# with RELEASE=2.0, the default. The checks, the views and the integration
+# check take the release given.
+RELEASE ?= 2.0
+ifeq ($(RELEASE),2.0)
+BUILD := $(ROOT)/build/$(DESIGN)_v2
+FLOW_CONFIG ?= $(ROOT)/flow/config_v2.mk
+else
 BUILD := $(ROOT)/build/$(DESIGN)
+FLOW_CONFIG ?= $(ROOT)/flow/config.mk
+endif
 
 export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
@@ -43,12 +58,7 @@ RC_fast := min
 include $(ROOT)/tools/pnr.mk
 .DEFAULT_GOAL := all
 
-# RELEASES
-# Release 1.1 is release 1.0's routed database changed by the ECO below, and
-# release 1.2 is 1.1's changed in metal and via layers alone. The checks, the
-# views and the integration check take release 1.2 unless RELEASE=1.0 or 1.1 is
-# given; the earlier releases stay buildable as they were.
-RELEASE ?= 1.2
+# ECO RELEASES
 ECO := $(DESIGN)_eco1
 ECO_BUILD := $(ROOT)/build/$(ECO)
 ECO_SOURCE := $(ECO_BUILD)/source
@@ -109,8 +119,18 @@ CHECK_REPORTS := $(ECO2_REPORTS)
 CHECK_CHAINS := $(ECO_REPORTS)/eco_scan_chains.rpt
 CHECK_PNR_FLOW = $(ECO2_PNR_FLOW)
 CHECK_LAYOUT := gds image eco-source eco-synth eco eco2-source eco2-synth eco2
+else ifeq ($(RELEASE),2.0)
+CHECK_NAME := $(V2)
+CHECK_BUILD := $(BUILD)
+CHECK_SOURCE := $(V2_SOURCE)
+CHECK_NETLIST := $(NETLIST)
+CHECK_RESULTS := $(RESULTS)
+CHECK_REPORTS := $(REPORTS)
+CHECK_CHAINS := $(REPORTS)/3_scan_chains.rpt
+CHECK_PNR_FLOW = $(PNR_FLOW)
+CHECK_LAYOUT := gds image
 else
-$(error RELEASE is 1.0, 1.1 or 1.2)
+$(error RELEASE is 1.0, 1.1, 1.2 or 2.0)
 endif
 
 .PHONY: power-record power-loads v2-source v2-function supply reset-delay eco-function eco2-function signoff-1.0 signoff-1.1 eco-frozen eco eco-source eco2 eco2-source all synth floorplan place cts grt route final gds image clock-report handoff integration signoff \
@@ -139,26 +159,26 @@ image: $(REPORTS)/final.png
 
 # STAGE INPUTS
 # A stage reruns when the digest of its inputs changes, never on dates alone.
-FLOORPLAN_INPUTS := $(NETLIST) $(SDC) $(SRAM_LEFS) $(ROOT)/flow/config.mk $(ROOT)/flow/outline.py \
+FLOORPLAN_INPUTS := $(NETLIST) $(SDC) $(SRAM_LEFS) $(ROOT)/flow/config.mk $(FLOW_CONFIG) $(ROOT)/flow/outline.py \
 	$(ROOT)/flow/scan_replace.tcl $(ROOT)/flow/macros.tcl $(ROOT)/flow/pins.tcl \
 	$(ROOT)/flow/madang_dfe.pins $(ROOT)/flow/pdn.tcl $(ROOT)/flow/sram_supply.tcl \
-	$(ROOT)/flow/floorplan_checks.tcl $(ROOT)/flow/supply_pins.tcl $(ROOT)/flow/layout.py \
+	$(ROOT)/flow/floorplan_checks.tcl $(ROOT)/flow/supply_pins.tcl $(ROOT)/flow/revision_ties.tcl $(ROOT)/flow/layout.py \
 	$(ROOT)/scripts/check_utilization.py $(ROOT)/tools/pnr.mk
 PLACE_INPUTS := $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc $(SDC_func) $(SDC_shift) \
-	$(ROOT)/flow/config.mk $(ROOT)/flow/place_targets.tcl $(ROOT)/flow/scan_stitch.tcl $(ROOT)/flow/padding.tcl \
+	$(ROOT)/flow/config.mk $(FLOW_CONFIG) $(ROOT)/flow/place_targets.tcl $(ROOT)/flow/scan_stitch.tcl $(ROOT)/flow/spares.tcl $(ROOT)/flow/padding.tcl \
 	$(ROOT)/flow/place_checks.tcl $(ROOT)/flow/supply_pins.tcl $(ROOT)/flow/timing_report.tcl \
 	$(ROOT)/flow/layout_image.tcl $(ROOT)/flow/layout.py $(ROOT)/scripts/check_floorplan.py \
 	$(ROOT)/doc/interface.rst $(ROOT)/tools/pnr.mk
-CTS_INPUTS := $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(SDC_func) $(ROOT)/flow/config.mk \
-	$(wildcard $(ROOT)/flow/clock_*.tcl) $(ROOT)/flow/cts_repair.tcl $(ROOT)/flow/padding.tcl \
+CTS_INPUTS := $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(SDC_func) $(ROOT)/flow/config.mk $(FLOW_CONFIG) \
+	$(wildcard $(ROOT)/flow/clock_*.tcl) $(ROOT)/flow/cts_repair.tcl $(ROOT)/flow/reset_branch.tcl $(ROOT)/flow/padding.tcl \
 	$(ROOT)/flow/shift_hold.tcl $(SDC_shift)
-GRT_INPUTS := $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(ROOT)/flow/config.mk \
+GRT_INPUTS := $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(ROOT)/flow/config.mk $(FLOW_CONFIG) \
 	$(ROOT)/flow/routing_setup.tcl $(ROOT)/flow/padding.tcl $(ROOT)/flow/antennas.tcl \
 	$(ROOT)/flow/shift_hold.tcl $(SDC_shift)
-ROUTE_INPUTS := $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc $(SDC_func) $(ROOT)/flow/config.mk \
+ROUTE_INPUTS := $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc $(SDC_func) $(ROOT)/flow/config.mk $(FLOW_CONFIG) \
 	$(ROOT)/flow/route_repair.tcl $(ROOT)/flow/clock_eco.tcl $(ROOT)/flow/clock_procs.tcl \
 	$(ROOT)/scripts/clock_report.py
-FINAL_INPUTS := $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(ROOT)/flow/config.mk \
+FINAL_INPUTS := $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(ROOT)/flow/config.mk $(FLOW_CONFIG) \
 	$(ROOT)/flow/final_cleanup.tcl $(FLOW_WORK)/tech/fill.json
 
 $(STAMPS)/%.sha256: FORCE
@@ -422,6 +442,9 @@ eco-source: $(ECO_BUILD)/design.json
 $(ECO_BUILD)/design.json: $(ECO_PATCHES) $(addprefix $(ROOT)/,$(ECO_COPIED))
 	$(PYTHON) $(ROOT)/scripts/eco_source.py --out $(ECO_SOURCE) --design $@ $(ECO_PATCHES)
 
+# The ECO layouts start from release 1.0's database, which a 2.0 build does
+# not hold.
+ifneq ($(RELEASE),2.0)
 # The changed registers' fan-in cones are copied from the patched RTL's
 # netlist into release 1.0's routed database, and the gates that no longer
 # drive anything are swept.
@@ -472,6 +495,8 @@ eco-frozen: $(ECO_PATCH)/edits.tcl $(ROOT)/scripts/eco_frozen.py
 	$(PYTHON) $(ROOT)/scripts/eco_frozen.py --record $(ECO_PATCH)/record.json \
 		--start build/$(DESIGN)/flow/results/final.def --out $(ROOT)/signoff/$(ECO).frozen.toml
 
+endif
+
 # ECO 2
 # Release 1.2 maps its change onto the spare cells that 1.1 placed, as
 # eco/1.2/revision.map gives it, and routes only the nets whose pins change.
@@ -481,6 +506,7 @@ eco2-source: $(ECO2_BUILD)/design.json
 $(ECO2_BUILD)/design.json: $(ECO_PATCHES) $(ECO2_PATCHES) $(addprefix $(ROOT)/,$(ECO_COPIED))
 	$(PYTHON) $(ROOT)/scripts/eco_source.py --out $(ECO2_SOURCE) --design $@ $(ECO_PATCHES) $(ECO2_PATCHES)
 
+ifneq ($(RELEASE),2.0)
 $(ECO2_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_final.odb $(ROOT)/eco/1.2/revision.map $(ROOT)/flow/eco_metal.tcl \
 		$(ROOT)/flow/routing_setup.tcl
 	mkdir -p $(ECO2_RESULTS) $(ECO2_REPORTS) $(ECO2_LOGS) $(ECO2_FLOW_WORK)/objects
@@ -517,6 +543,7 @@ $(ECO2_REPORTS)/final_spares.png: $(ECO2_RESULTS)/final.def $(ROOT)/flow/layout_
 		$(OPENROAD) -exit -no_init -no_splash $(ROOT)/flow/layout_image.tcl > $(ECO2_LOGS)/6_layout_spares.log 2>&1
 
 eco2: $(ECO2_RESULTS)/final.gds $(ECO2_REPORTS)/final.png $(ECO2_REPORTS)/final_spares.png
+endif
 
 # SIGN-OFF
 # Everything from the RTL to the GDS, then the sign-off command and the

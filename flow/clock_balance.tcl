@@ -17,6 +17,19 @@ set branches [clock_branches]
 set balance_slack 0.15
 set gate_ceiling 1.62                   ;# ns at ss_100C_1v60, one clkbuf_8 under 1.7
 set sram_pins [sram_clock_pins]
+
+# A regional gate that feeds local gates is not delayed at its clock pin,
+# which would move its local branches as well, and a local gate has no
+# window of its own.
+set local_parents {}
+dict for {name branch} $branches {
+  lassign $branch root net inst
+  foreach iterm [clock_sinks $net] {
+    if { [string match *dlclkp* [[[$iterm getInst] getMaster] getName]] } {
+      dict set local_parents $name 1
+    }
+  }
+}
 for {set round 0} {$round < 2} {incr round} {
   estimate_parasitics -placement
   set means {}
@@ -36,7 +49,13 @@ for {set round 0} {$round < 2} {incr round} {
       continue
     }
     set early [expr {$latest - $balance_slack - [dict get $means $name]}]
-    set room [expr {$gate_ceiling - [clock_latency $root]}]
+    if { [dict exists $local_parents $name] } {
+      set room 0.0
+    } elseif { [string match *u_load_gate_* $name] } {
+      set room $early
+    } else {
+      set room [expr {$gate_ceiling - [clock_latency $root]}]
+    }
     dict for {pin place} $sram_pins {
       lassign [split $pin /] macro_name pin_name
       set pin_net [[[$block findInst $macro_name] findITerm $pin_name] getNet]

@@ -109,16 +109,26 @@ proc clock_branches {} {
   }
   set delay [$block findInst clock_ungated_delay]
   dict set branches ungated [list clock_ungated_delay/A [[$delay findITerm X] getNet] $delay]
+
+  # Each local gate is a branch of its own below its regional gate.
+  foreach inst [$block getInsts] {
+    if { [regexp {u_load_gate_\w+\.u_cell$} [$inst getName]]
+         && [string match *dlclkp* [[$inst getMaster] getName]] } {
+      dict set branches [$inst getName] [list "[$inst getName]/CLK" [[$inst findITerm GCLK] getNet] $inst]
+    }
+  }
   return $branches
 }
 
 # Register clock pins below a net, through the tree's buffers and inverters.
-# The SRAMs and the chains that feed them are left out.
+# The SRAMs, the chains that feed them and the local gates, which are
+# branches of their own, are left out.
 proc registers_below {net} {
   set found {}
   foreach iterm [clock_sinks $net] {
     set inst [$iterm getInst]
-    if { [[$inst getMaster] isBlock] || [string match clock_macro_* [$inst getName]] } {
+    if { [[$inst getMaster] isBlock] || [string match clock_macro_* [$inst getName]]
+         || [string match *dlclkp* [[$inst getMaster] getName]] } {
       continue
     }
     set output NULL
@@ -178,7 +188,8 @@ proc registers_fed_by {macro pattern} {
 proc tree_tops {net} {
   set tops {}
   foreach iterm [clock_sinks $net] {
-    if { ![string match clock_macro_* [[$iterm getInst] getName]] } {
+    set inst [$iterm getInst]
+    if { ![string match clock_macro_* [$inst getName]] && ![string match *dlclkp* [[$inst getMaster] getName]] } {
       lappend tops [iterm_name $iterm]
     }
   }

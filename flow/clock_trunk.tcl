@@ -55,7 +55,8 @@ foreach iterm [$root getITerms] {
   set stream_net NULL
   foreach iterm [clock_sinks $gated] {
     set register [$iterm getInst]
-    if { [string match "u_$region.u_stream.*" [$register getName]] && [[$register getMaster] isSequential] } {
+    if { [string match "u_$region.u_stream.*" [$register getName]]
+         && ([[$register getMaster] isSequential] || [string match *dlclkp* [[$register getMaster] getName]]) } {
       if { $stream_net eq "NULL" } {
         set stream_net [odb::dbNet_create $block "clock_macro_${region}_stream"]
         $stream_net setSigType CLOCK
@@ -157,6 +158,39 @@ foreach iterm [$root getITerms] {
 }
 if { [lsort [lsearch -all -inline -regexp -not [dict keys $branches] {_(stream|sram)$}]] ne {cal ch0 ch1} } {
   utl::error FLW 763 "Expected the gates ch0, ch1 and cal on clk_core, found [dict keys $branches]."
+}
+
+# LOCAL GATES
+# A local gate below a regional gate, or below its stream copy, stands beside
+# it, and its own tree is built from it as from a leaf. Left on the gated
+# net, its clock pin would take a register's latency and its registers a
+# whole tree more. Its clock pin waits on a net without driver, which the
+# hook after the tree joins to the gate's output (clock_local.tcl).
+set local_nets {}
+dict for {name branch} $branches {
+  lassign $branch inst pin gated x y
+  set row 0
+  foreach iterm [clock_sinks $gated] {
+    set local [$iterm getInst]
+    if { ![string match *dlclkp* [[$local getMaster] getName]] } {
+      continue
+    }
+    set parked [$block findNet clock_local_$name]
+    if { $parked eq "NULL" } {
+      set parked [odb::dbNet_create $block clock_local_$name]
+      $parked setSigType CLOCK
+    }
+    $iterm disconnect
+    $iterm connect $parked
+    lassign [$inst getLocation] gate_x gate_y
+    $local setLocation [expr {$gate_x + round(12.0 * $dbu)}] [expr {$gate_y + $row * round(2.72 * $dbu)}]
+    $local setPlacementStatus PLACED
+    lappend local_nets [[$local findITerm GCLK] getNet]
+    incr row
+  }
+  if { $row > 0 } {
+    utl::info FLW 875 "Branch $name: $row local gates beside its gate."
+  }
 }
 
 # UNGATED TAP
@@ -337,6 +371,9 @@ dict for {name branch} $branches {
   if { [llength [clock_sinks $net]] > 0 } {
     lappend leaf_nets [$net getName]
   }
+}
+foreach net $local_nets {
+  lappend leaf_nets [$net getName]
 }
 foreach clock {clk_adc0 clk_adc1 clk_reg} {
   lappend leaf_nets [[[$block findBTerm $clock] getNet] getName]

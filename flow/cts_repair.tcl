@@ -1,4 +1,5 @@
 # CLOCK BALANCE
+source [file join [file dirname [info script]] clock_local.tcl]
 source [file join [file dirname [info script]] clock_sram.tcl]
 source [file join [file dirname [info script]] clock_balance.tcl]
 
@@ -6,6 +7,11 @@ source [file join [file dirname [info script]] clock_balance.tcl]
 # later repair. The balance cells stay free, since a later balance puts its
 # own cells ahead of them.
 set_dont_touch [get_cells {clock_trunk_* clock_tap_* clock_pad_* clock_ungated_* clock_drive_* clock_macro_* u_clkctl.u_gate_*.u_cell u_clkctl.u_gate_*.u_cell_*}]
+
+# RESET BRANCHES
+if { [info exists ::env(RESET_BRANCH_FLOPS)] && $::env(RESET_BRANCH_FLOPS) ne "" } {
+  source [file join [file dirname [info script]] reset_branch.tcl]
+}
 
 # SLEW AND LOAD
 # Case analysis holds scan_en and test_mode constant in both modes, so repair

@@ -27,6 +27,7 @@ STROBES = {  # strobe port: the gates that it opens
 # The measuring session runs in OpenROAD and prints one record a line:
 #   SINK clock region pin latency     (region: a gate's instance, ungated or sram:gate)
 #   GATE instance latency
+#   LOCAL region instance latency     (a gate below a regional gate; its sinks' region is region>instance)
 #   STROBE port gate flops            (registers between the port and the gate's enable)
 SESSION = r"""
 foreach lef {@LEFS@} { read_lef $lef }
@@ -86,9 +87,12 @@ proc walk {net clock region} {
     if { [$master isBlock] } {
       puts "SINK $clock sram:$region [plain_name $inst $pin] [latency $inst $pin $clock]"
     } elseif { [string match *dlclkp* [$master getName]] } {
-      if { $pin eq "CLK" } {
+      if { $pin eq "CLK" && $region eq "ungated" } {
         puts "GATE [$inst getName] [latency $inst CLK $clock]"
         walk [[$inst findITerm GCLK] getNet] $clock [$inst getName]
+      } elseif { $pin eq "CLK" } {
+        puts "LOCAL $region [$inst getName] [latency $inst CLK $clock]"
+        walk [[$inst findITerm GCLK] getNet] $clock "$region>[$inst getName]"
       }
     } elseif { [$master isSequential] } {
       puts "SINK $clock $region [plain_name $inst $pin] [latency $inst $pin $clock]"
@@ -177,7 +181,7 @@ def measure(args):
         path.write_text(script)
         command = [os.environ.get("OPENROAD", "openroad"), "-exit", "-no_init", "-no_splash", str(path)]
         result = subprocess.run(command, capture_output=True, text=True)
-    records = [line.split() for line in result.stdout.splitlines() if line.split()[:1] in (["SINK"], ["GATE"], ["STROBE"])]
+    records = [line.split() for line in result.stdout.splitlines() if line.split()[:1] in (["SINK"], ["GATE"], ["LOCAL"], ["STROBE"])]
     if result.returncode != 0 or not records:
         sys.stdout.write(result.stdout[-3000:] + result.stderr[-3000:])
         print(f"FAIL  the timing session ended with exit {result.returncode} and {len(records)} records")
@@ -235,6 +239,8 @@ def main():
     unmeasured = [record[3] for record in records if record[0] == "SINK" and len(record) < 5]
     gates = {record[1]: float(record[2]) for record in records if record[0] == "GATE" and len(record) == 3}
     strobes = [(record[1], record[2], int(record[3])) for record in records if record[0] == "STROBE"]
+    local_gates = [(record[1], record[2], float(record[3])) for record in records if record[0] == "LOCAL" and len(record) == 4]
+    unmeasured += [record[2] for record in records if record[0] == "LOCAL" and len(record) < 4]
 
     if args.pad_plan:
         write_pad_plan(args.pad_plan, sinks)
@@ -280,6 +286,16 @@ def main():
                     print(f"        behind {gate:41s} {len(behind):6d} pins, {min(behind):.3f} to {max(behind):.3f} ns")
     for sink in sorted(sink for sink in core if sink[1].startswith("sram:")):
         print(f"        {sink[2]:48s} {sink[3]:.3f} ns")
+
+    # LOCAL GATES
+    # Each local gate's clock pin and the flops behind it, informative: the
+    # insertion and skew above hold them.
+    if local_gates:
+        print(f"      local gates {len(local_gates):38d} gates, clock pin and flops behind each (ns)")
+    for region, instance, value in sorted(local_gates, key=lambda gate: gate[1]):
+        behind = [sink[3] for sink in core if sink[1].endswith(">" + instance)]
+        flops = f"{len(behind):5d} flops {min(behind):.3f} to {max(behind):.3f}" if behind else "no flops"
+        print(f"        {instance.replace('.u_cell', ''):52s} {value:.3f}  {flops}")
     every = [value for values in groups.values() for value in values]
     if every:
         report.row("insertion, all clk_core sinks (ns)", f"{max(every):.3f}", f"at most {MAX_INSERTION}",

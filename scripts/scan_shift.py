@@ -373,6 +373,14 @@ def main():
         failures += [f"chain {index}: {problem}" for problem in problems]
         lengths.append(length)
 
+    # Every clock gate that clocks anything must pass every edge in shift.
+    gates = [instance for instance in netlist.cells if netlist.kind(instance) == "clock gate"
+             and netlist.loads.get(netlist.pins[instance].get("GCLK"))]
+    closed = [gate for gate in gates if netlist.levels.get(netlist.pins[gate].get("SCE")) != 1]
+    print(f"{len(gates)} clock gates, {len(gates) - len(closed)} held open by scan_en")
+    if closed:
+        failures.append(f"{len(closed)} clock gates not held open by scan_en, first {closed[0]}")
+
     scan_flops = [instance for instance in netlist.cells if netlist.kind(instance) == "scan flop"]
     off_chains = [instance for instance in scan_flops if instance not in on_chains]
     print(f"{len(scan_flops)} scan flops, {len(on_chains)} on the chains")
