@@ -133,7 +133,7 @@ else
 $(error RELEASE is 1.0, 1.1, 1.2 or 2.0)
 endif
 
-.PHONY: power-record power-loads v2-source v2-function supply reset-delay eco-function eco2-function signoff-1.0 signoff-1.1 eco-frozen eco eco-source eco2 eco2-source all synth floorplan place cts grt route final gds image clock-report handoff integration signoff \
+.PHONY: signoff-1.2 power-record power-loads v2-source v2-function supply reset-delay eco-function eco2-function signoff-1.0 signoff-1.1 eco-frozen eco eco-source eco2 eco2-source all synth floorplan place cts grt route final gds image clock-report handoff integration signoff \
 	early check check-scripts bench mutant-proofs ci model-test clean-flow FORCE
 .DELETE_ON_ERROR:
 
@@ -547,15 +547,17 @@ endif
 
 # SIGN-OFF
 # Everything from the RTL to the GDS, then the sign-off command and the
-# project's own checks. Every part runs before a failure is returned. The
+# project's own checks. Release 2.0's frozen check compares its pins and
+# outline with release 1.0's routed DEF, which is built first. Every part runs before a failure is returned. The
 # sign-off command has a line of its own, so that make -n does not start it.
-SIGNOFF_OUT := $(ROOT)/build/signoff/$(if $(filter 1.2,$(RELEASE)),full,full-$(RELEASE))
+SIGNOFF_OUT := $(ROOT)/build/signoff/$(if $(filter 2.0,$(RELEASE)),full,full-$(RELEASE))
 SIGNOFF_FLAGS ?=                        # --record renews runs/signoff.csv
 # The bench's reset runs with the delays of the sign-off extraction, at both
 # corners. Release 1.0's bench takes the reset sampling fix that 1.1 carries.
 SDF_SIGNOFF_TESTS := reset_core reset_adc0 reset_adc1 reset_reg
 
 signoff:
+	$(if $(filter 2.0,$(RELEASE)),$(MAKE) --no-print-directory -f $(ROOT)/Makefile $(ROOT)/build/$(DESIGN)/flow/results/final.def RELEASE=1.0)
 	$(MAKE) --no-print-directory -f $(ROOT)/Makefile synth
 	$(MAKE) --no-print-directory -f $(ROOT)/Makefile $(CHECK_LAYOUT)
 	mkdir -p $(dir $(SIGNOFF_OUT)) && rm -f $(SIGNOFF_OUT).failed
@@ -580,6 +582,9 @@ signoff-1.0:
 signoff-1.1:
 	$(MAKE) --no-print-directory -f $(ROOT)/Makefile signoff RELEASE=1.1
 
+signoff-1.2:
+	$(MAKE) --no-print-directory -f $(ROOT)/Makefile signoff RELEASE=1.2
+
 # SIGN-OFF BEFORE ROUTING
 early: $(RESULTS)/3_place.odb
 	cd $(ROOT) && signoff run signoff/$(DESIGN).toml --early $(RESULTS)/3_place.def
@@ -596,7 +601,12 @@ supply: $(CHECK_RESULTS)/final.def $(SRAM_LEFS)
 		--sources $(POWER_SOURCES)
 
 # The fall of each reset pin to the outputs that it clears, timed on the
-# release's sign-off extraction with one corner a session.
+# release's sign-off extraction with one corner a session. From release 2.0
+# each output must be cleared within a period of its clock at the slow
+# corner (scan outputs in shift, at 40 ns).
+RESET_PERIODS := $(if $(filter 2.0,$(RELEASE)),--period 'out*=11.111' --period 'anc_out*=11.111' \
+	--period 'reg_*=40' --period 'scan_out*=40')
+
 reset-delay: $(RESET_DELAY)
 
 $(RESET_DELAY): $(SIGNOFF_OUT)/layout/final.v $(SIGNOFF_OUT)/parasitics/$(CORNER_slow).spef \
@@ -605,7 +615,7 @@ $(RESET_DELAY): $(SIGNOFF_OUT)/layout/final.v $(SIGNOFF_OUT)/parasitics/$(CORNER
 	$(PYTHON) $(ROOT)/scripts/reset_delay.py --tool $(OPENROAD) $(addprefix --lef ,$(LEFS)) \
 		--netlist $(SIGNOFF_OUT)/layout/final.v --spef-dir $(SIGNOFF_OUT)/parasitics --sdc $(SDC_func) \
 		--cell-liberty-dir $(CELL_LIB_DIR) --sram-lib-dir $(FLOW_WORK)/lib \
-		--work $(CHECK_BUILD)/checks/reset_delay --report $@
+		--work $(CHECK_BUILD)/checks/reset_delay --report $@ $(RESET_PERIODS)
 
 check-scripts:
 	$(PYTHON) $(ROOT)/scripts/run_cases.py $(ROOT)/tests/cases

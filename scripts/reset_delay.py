@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import os
 import re
 import subprocess
@@ -134,6 +135,9 @@ def main():
     parser.add_argument("--threads", type=int, default=4, help="shared among the corners' sessions")
     parser.add_argument("--work", default="build/checks/reset_delay")
     parser.add_argument("--report", required=True, help="written only when every corner was measured")
+    parser.add_argument("--period", action="append", default=[], metavar="PORTS=NS",
+                        help="the period of the clock of the outputs that match PORTS (a glob); every output "
+                        "must be cleared within it at the slow corner")
     args = parser.parse_args()
 
     args.netlist = resolve(args.netlist)
@@ -177,11 +181,31 @@ def main():
     for corner, (ends, _) in outcomes.items():
         for reset, group, earliest, low, latest, high in rows(ends):
             lines.append(f"{corner:<14}{reset:<12}{group:<18}{low:>8.3f}  {earliest:<16}{high:>8.3f}  {latest}")
+    # ONE PERIOD
+    # At the slow corner each output is cleared within a period of its clock.
+    misses = []
+    if args.period:
+        periods = [(pattern, float(value)) for pattern, value in (item.split("=", 1) for item in args.period)]
+        lines += ["", f"{'corner':<14}{'reset':<12}{'output':<18}{'max':>8}  {'period':>8}"]
+        slow = next((corner for corner in outcomes if corner.startswith("ss_")), None)
+        for reset, group, earliest, low, latest, high in rows(outcomes[slow][0]) if slow else []:
+            period = next((value for pattern, value in periods if fnmatch.fnmatchcase(latest, pattern)), None)
+            passed = period is not None and high <= period
+            lines.append(f"{slow:<14}{reset:<12}{latest:<18}{high:>8.3f}  "
+                         f"{period if period is not None else 'none':>8}  {'ok' if passed else 'FAIL'}")
+            if not passed:
+                misses.append(f"{reset} to {latest} {high:.3f} ns, period {period}")
+        if slow is None:
+            misses.append("no slow corner measured")
     text = "\n".join(lines) + "\n"
     report.parent.mkdir(parents=True, exist_ok=True)
     report.write_text(text)
     print(text, end="")
     print(f"\n{len(corners)} corners measured, {time.monotonic() - start:.0f} s; report {report}")
+    for miss in misses:
+        print(f"FAIL  {miss}")
+    if misses:
+        sys.exit(1)
 
 
 if __name__ == "__main__":
