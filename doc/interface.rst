@@ -88,7 +88,9 @@ where none is given. Inputs are driven by ``sky130_fd_sc_hd__buf_4``, clocks by
      - 4.4 each way
 
 In functional use ``scan_en`` and ``test_mode`` are held at 0 and ``scan_in``
-is ignored. ``scan_out`` is 0 until the chains are stitched in the layout.
+is ignored. ``scan_en`` at 1 opens every clock gate of the block, the regional
+gates and, from release 2.0, the local ones. ``scan_out`` is 0 until the chains
+are stitched in the layout.
 
 Resets
 ~~~~~~
@@ -329,7 +331,8 @@ is written. Reset values apply at ``rst_core_n``.
    * - 0x05
      - ``REVISION``
      - RO
-     - [7:4] major, [3:0] minor release: 0x12 in release 1.2 (no reset value; see Revision code)
+     - [7:4] major, [3:0] minor release: 0x20 in release 2.0, 0x12 in release 1.2 (no reset value;
+       see Revision code)
    * - 0x08 .. 0x0B
      - ``GAIN``
      - RW
@@ -397,10 +400,10 @@ Revision code
 ~~~~~~~~~~~~~
 
 From release 1.2, ``REVISION`` (0x05) gives the release as an 8-bit code,
-``[7:4]`` the major and ``[3:0]`` the minor number: 0x12 in release 1.2. Bits
-31:8 read 0. The code is not a register and has no reset value of its own. No
-reset changes it, and writes to 0x05 are ignored like writes to an unlisted
-address. Releases 1.0 and 1.1 have no
+``[7:4]`` the major and ``[3:0]`` the minor number: 0x12 in release 1.2 and
+0x20 in release 2.0. Bits 31:8 read 0. The code is not a register and has no
+reset value of its own. No reset changes it, and writes to 0x05 are ignored
+like writes to an unlisted address. Releases 1.0 and 1.1 have no
 ``REVISION`` and read 0 at 0x05, as at every unlisted address. A read that a
 core reset cuts also returns 0 (see below), so firmware takes a 0 for release
 1.0 or 1.1 only when a second read returns 0 as well. It then tells them apart
@@ -409,8 +412,10 @@ with bit 12 set, reads it again (1.1 keeps the bit, 1.0 reads 0) and writes the
 first value back, since the bit puts stream 0 in pattern mode on 1.1.
 
 Each bit of the code is set in the layout by metal alone, so a later release
-that changes only metal and via layers states itself with a new code
-(:doc:`integration`, Revision code).
+that changes only metal and via layers states itself with a new code. In
+release 1.2 the bits sit on spare cells (:doc:`integration`, Revision code),
+and in release 2.0 each bit is an output of a tie cell of its own
+(:doc:`specification`, Revision code).
 
 .. list-table::
    :header-rows: 1

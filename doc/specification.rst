@@ -335,10 +335,11 @@ Revision code
 ~~~~~~~~~~~~~
 
 From release 1.2 the core's read multiplexer returns an 8-bit release code at
-``REVISION`` (0x05), 0x12 in release 1.2, where 1.0 and 1.1 return 0 as for any
-unlisted address. The code is a constant, not a register: it adds no flop and no
-reset, and writes to 0x05 decode to nothing. In the RTL it is the parameter
-``REVISION_VALUE`` of ``register_port``.
+``REVISION`` (0x05), 0x12 in release 1.2 and 0x20 in release 2.0, where 1.0 and
+1.1 return 0 as for any unlisted address. The code is a constant, not a
+register: it adds no flop and no reset, and writes to 0x05 decode to nothing.
+In the RTL of release 1.2 it is the parameter ``REVISION_VALUE`` of
+``register_port``.
 
 Release 1.2 changes the layout by metal alone, with spare cells of 1.1. A read
 of 0x05 in the core's execute cycle selects the code for ``core_rdata[7:0]``
@@ -352,6 +353,16 @@ moves those inputs between the tie's two outputs, as the integration notes give
 bit by bit (Revision code). The held read data crosses to ``clk_reg`` as every
 read does (the ``core_rdata`` crossing, qualified by the synchronised done
 level), so the change adds no crossing.
+
+Release 2.0 is a new layout, and its RTL makes every code bit programmable in
+metal by construction. ``tie_cell`` wraps one ``sky130_fd_sc_hd__conb_1`` with
+the outputs ``high`` and ``low``, and ``register_port`` holds eight of them,
+``u_revision_bit0`` to ``u_revision_bit7``. Bit ``k`` of the code is the
+``high`` output of its cell where the code has a 1 and the ``low`` output where
+it has a 0, so for 0x20 only ``u_revision_bit5`` gives ``high``. A later
+metal-only release moves a bit's net from one output of its cell to the other.
+Synthesis and the layout must keep the cells ``u_regs.u_revision_bit*.u_cell``
+as they are (dont_touch).
 
 Clocks and gating
 -----------------
