@@ -422,6 +422,124 @@ limit.
 Ungated ``clk_core`` carries ``u_anc``, ``u_regs``, the FIFO read sides, the strobe
 registers, the enable logic and the reset synchronisers.
 
+Local gates
+~~~~~~~~~~~
+
+From release 2.0 the channel's wide registers that load on an enable sit
+behind local gates. Each is a ``clock_gate`` whose clock is its channel's
+regional gated clock, so it sits below the regional gate and passes an edge
+only when both gates are open. Its enable is the group's load condition, formed
+from flops through a few gates, and the registers behind it take their data at
+every edge they see. Their names and widths are those of the earlier releases.
+A group of fewer than about 16 flops keeps its enable on the regional clock,
+and so do the registers that load in most cycles (the gain stage and the
+``cmac`` pipeline, at 8 of 9 cycles in the workload).
+
+The test enable of every local gate is ``scan_en``, as for the regional gates,
+so scan shift opens every gate of the block. Local gate instances are named
+``u_load_gate_`` and the group, and no other instance has that prefix.
+
+The gates of one channel, under ``u_chN`` with ``TAPS = 4``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - group
+     - flops
+     - enable
+     - open (workload)
+   * - ``u_downconverter.u_hb1.u_load_gate_even_line``
+     - ``even_line``
+     - 48
+     - ``in_valid & ~in_odd``
+     - 37.0%
+   * - ``u_downconverter.u_hb1.u_load_gate_odd_line``
+     - ``odd_line``
+     - 96
+     - ``in_valid & (in_odd | in_first)``
+     - 37.0%
+   * - ``u_downconverter.u_hb1.u_load_gate_pre_adders``
+     - ``pair_sum``, ``centre_operand``
+     - 67
+     - ``compute_valid``
+     - 37.0%
+   * - ``u_downconverter.u_hb1.g_centre_only.u_load_gate_out_data``
+     - ``out_data``
+     - 32
+     - ``stage_valid``
+     - 37.0%
+   * - ``u_downconverter.u_hb2.u_load_gate_even_line``
+     - ``even_line``
+     - 288
+     - ``in_valid & ~in_odd``
+     - 18.5%
+   * - ``u_downconverter.u_hb2.u_load_gate_odd_line``
+     - ``odd_line``
+     - 576
+     - ``in_valid & (in_odd | in_first)``
+     - 18.5%
+   * - ``u_downconverter.u_hb2.u_load_gate_pre_adders``
+     - ``pair_sum``, ``centre_operand``
+     - 169
+     - ``compute_valid``
+     - 37.0%
+   * - ``u_downconverter.u_hb2.g_by_part.u_load_gate_out_real``
+     - ``out_data[31:16]``
+     - 16
+     - ``stage_valid & ~stage_pass``
+     - 18.5%
+   * - ``u_downconverter.u_hb2.g_by_part.u_load_gate_out_imaginary``
+     - ``out_data[15:0]``
+     - 16
+     - ``stage_valid & stage_pass``
+     - 18.5%
+   * - ``u_equalizer.u_load_gate_in_data``
+     - ``in_data``, ``in_first``
+     - 33
+     - ``v_valid``
+     - 18.5%
+   * - ``u_equalizer.u_load_gate_history``
+     - ``history``
+     - 64
+     - ``shift`` (``slot_run`` and slot phase 0)
+     - 18.5%
+   * - ``u_equalizer.u_load_gate_y_data``
+     - ``y_data``
+     - 32
+     - ``acc_valid[0]``
+     - 18.5%
+   * - ``u_equalizer.u_load_gate_read_data``
+     - ``read_data``
+     - 32
+     - ``port_wait``
+     - 0.08%
+   * - ``u_stream.u_load_gate_entry0`` to ``entry7``
+     - ``fifo[k]``
+     - 32 each
+     - ``push`` and ``read_pointer + count[2:0] == k``
+     - 2.3% each
+   * - ``u_stream.u_load_gate_out_data``
+     - ``out_data``
+     - 32
+     - ``offer`` (a word is waiting)
+     - 18.5%
+
+The half-band gates are those of ``halfband_decimator``, whose ports
+``in_valid``, ``in_odd`` and ``in_first`` come from flops of the stage before.
+A channel has 22 local gates over 1,757 flops, and the block 44 over 3,514.
+The history has ``32 * HISTORY`` flops, 192 with ``TAPS = 8``. The open share
+is the part of all ``clk_core`` cycles of the testbench's workload run, in
+which the channel gates are open for 84%. In steady traffic it is 4 of 9 cycles
+for HB1 and HB2's two passes, and 2 of 9 for HB2's lines and output, the
+equalizer and the stream.
+
+The stream's output register is the one exception to the rule on enables. Its
+gate opens on ``offer`` alone and the register keeps ``outN_ready`` in its load
+term, because ``outN_ready`` must reach nothing but that register and ``took``
+within its input budget. A gate opened and not used while ready is low costs
+one edge.
+
 Resets
 ------
 
