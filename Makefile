@@ -644,3 +644,14 @@ model-test:
 
 clean-flow:
 	rm -rf $(FLOW_WORK)
+
+# LOAD GATES
+# Release 2.0's local clock gates judged against their groups' load conditions
+# on the patched copy, and the faulty copies that must fail.
+.PHONY: load-gates load-gates-faults
+
+load-gates: v2-source
+	$(PYTHON) $(ROOT)/scripts/load_gates.py --source $(V2_SOURCE)
+
+load-gates-faults: v2-source
+	$(PYTHON) $(ROOT)/scripts/load_gates.py --source $(V2_SOURCE) --faults
