@@ -587,7 +587,7 @@ signoff-1.2:
 
 # SIGN-OFF BEFORE ROUTING
 early: $(RESULTS)/3_place.odb
-	cd $(ROOT) && signoff run signoff/$(DESIGN).toml --early $(RESULTS)/3_place.def
+	cd $(ROOT) && signoff run signoff/$(CHECK_NAME).toml --early $(RESULTS)/3_place.def
 
 # OWN CHECKS
 check: $(CHECK_NETLIST) $(SRAM_LEFS)
@@ -655,18 +655,19 @@ mutant-proofs:
 	exit $$status
 
 # CONTINUOUS INTEGRATION
-# Function first, for release 1.0 and for the newest release's patched copy,
-# whose bench keeps 1.1's runs, then the flow through placement, the early
-# constraint run on the placed DEF and the proof that the placed netlist
-# equals the RTL.
-ci: tools-present model-test check-scripts bench mutant-proofs
-	cd $(ROOT) && signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants \
-		--out $(ROOT)/build/signoff/ci-function
-	$(MAKE) --no-print-directory -f $(ROOT)/Makefile eco2-function
-	$(MAKE) --no-print-directory -f $(ROOT)/Makefile check place RELEASE=1.0
-	cd $(ROOT) && signoff run signoff/$(DESIGN).toml --early $(RESULTS)/3_place.def \
+# Release 2.0's function checks on its patched copy, the local gates against
+# their load conditions, the proofs of the mutants and pattern faults that no
+# run can catch, then 2.0's flow through placement, the early constraint run
+# on the placed DEF and the proof that the placed netlist equals the patched
+# RTL. The function checks of 1.0 and 1.2 and 1.0's flow left CI with release
+# 2.0, to keep it near 20 minutes; make signoff-1.0, -1.1 and -1.2 run them.
+ci: tools-present model-test check-scripts mutant-proofs
+	$(MAKE) --no-print-directory -f $(ROOT)/Makefile v2-function load-gates RELEASE=2.0
+	$(MAKE) --no-print-directory -f $(ROOT)/Makefile check place RELEASE=2.0
+	cd $(ROOT) && signoff run signoff/$(V2).toml --early $(ROOT)/build/$(V2)/flow/results/3_place.def \
 		--out $(ROOT)/build/signoff/ci-early
-	$(MAKE) --no-print-directory -f $(ROOT)/Makefile equivalence EQ_NETLIST=$(RESULTS)/3_place.v EQ_SCAN=1
+	$(MAKE) --no-print-directory -f $(ROOT)/Makefile equivalence RELEASE=2.0 \
+		EQ_NETLIST=$(ROOT)/build/$(V2)/flow/results/3_place.v EQ_SCAN=1
 
 # The ECO's function checks on the patched copy of the sources.
 eco-function: eco-source

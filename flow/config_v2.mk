@@ -6,6 +6,7 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/revision_ties.tcl
 
 # PLACEMENT
+export STROBE_REGION_DEPTH = 40
 # Spare groups join the logic after the chains are stitched, with more of
 # them around the register port (SPARE_CELLS_REGISTER_PORT).
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/spares.tcl

@@ -132,8 +132,11 @@ proc target_region {name pattern box} {
 
 # PORT REGISTERS
 # Each group of registers that meets a port stands beside its pins.
+# STROBE_REGION_DEPTH keeps a strobe register off the region's far corner,
+# which lies just over 100 um from the pins (102 um in one placement).
+set strobe_depth [expr {[info exists ::env(STROBE_REGION_DEPTH)] ? $::env(STROBE_REGION_DEPTH) : 60}]
 target_region strobes {^u_clkctl\.(rx_window|cal_pulse)\$} \
-  [inward_box [port_box {^radar_}] 60 40]
+  [inward_box [port_box {^radar_}] $strobe_depth 40]
 target_region anc_stage1 {^u_anc\.stage_(data|valid)} \
   [inward_box [port_box {^anc_in_}] 60 20]
 target_region anc_stage2 {^u_anc\.out_(data|valid)} \

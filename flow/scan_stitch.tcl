@@ -51,8 +51,9 @@ proc clock_of {net} {
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
     if { [string match *dlclkp* $master] } {
-      lassign [clock_of [[$inst findITerm CLK] getNet]] port
-      set result [list $port [$inst getName]]
+      # a local gate counts as the regional gate above it
+      lassign [clock_of [[$inst findITerm CLK] getNet]] port upper
+      set result [list $port [expr {$upper ne "" ? $upper : [$inst getName]}]]
     } elseif { [llength [signal_inputs $inst]] == 1 } {
       set result [clock_of [[lindex [signal_inputs $inst] 0] getNet]]
     } else {

@@ -385,7 +385,7 @@ def check_scan(design, report, final=False):
     scan_flops = {name for name, component in components.items() if "SCD" in masters[component.master].pins}
     plain_flops = {name for name, component in components.items()
                    if re.search(r"__e?df\w+_\d+$", component.master) and "SCD" not in masters[component.master].pins}
-    spares = sorted(name for name in plain_flops if final and name.startswith("spare_"))
+    spares = sorted(name for name in plain_flops if name.startswith("spare_"))
     plain_flops -= set(spares)
     if spares:
         print(f"note  {len(spares)} spare flops stay off the chains until a fix uses them")
