@@ -57,7 +57,12 @@ close $report
 
 # The slacks above are written first, so that a run that stops here still
 # shows them.
+# Spare flops have neither clock nor data until a fix uses them.
 check_setup -verbose
-if { ![check_setup -verbose -unconstrained_endpoints -no_clock] } {
-  utl::error FLW 752 "Unconstrained endpoints or unclocked registers in mode $mode."
+with_output_to_variable setup_text { set clean [check_setup -verbose -unconstrained_endpoints -no_clock] }
+puts $setup_text
+set listed [regexp -all -inline -line {^\s+(\S+)$} $setup_text]
+set others [lsearch -all -inline -not -regexp [lmap {line pin} $listed { set pin }] {^spare_\d+_}]
+if { !$clean && ([llength $listed] == 0 || [llength $others] > 0) } {
+  utl::error FLW 752 "Unconstrained endpoints or unclocked registers in mode $mode, such as [lrange $others 0 4]."
 }
