@@ -379,3 +379,119 @@ was stepped through the same cases. Cases that worked are not listed.
        bit 12 set while the streams are idle, read it, and restore the first
        value.
      - bench ``pattern_mode`` (read-back of ``CONTROL``)
+
+Release 2.0: local clock gates
+------------------------------
+
+The local clock gates of release 2.0 (:doc:`specification`, Local gates) were
+reviewed by a reviewer who had only the requirements, the specification and the
+interface as changed for 2.0, the RTL patches with the patched sources, the
+layout scripts that place the local gates and build and balance their trees, and
+the two constraint files. No layout of 2.0 was at hand, so the clock figures
+below are estimates from the ss_100C_1v60 Liberty tables of ``sdlclkp_4`` and
+``clkbuf_16`` with short wires.
+
+The reviewer stepped each of the 22 gates of a channel against its group's load
+condition in 1.2, cycle by cycle, through a first sample (the odd line's clear),
+the first cycle after each of the four resets, a full FIFO with ready low, the
+generate branches of both half-bands with ``TAPS`` at 4 and 8, and register and
+LMS reads of the equalizer's ``read_data``. Every enable is exactly the old load
+condition, with the stream's output register as the exception that the
+specification gives. Every enable is formed from flops with a reset, or is
+masked by one (``stage_pass`` by ``stage_valid``), so it is low in the first
+cycle after a reset. Every enable also implies ``ch_busy``, so a channel gate
+never reopens on a stale local enable. No register behind a local gate had a
+reset, and the clears on a first sample come with ``in_valid``, which opens the
+gate.
+
+The enables come from ``clk_core`` flops below the same regional gate, from no
+other domain, and the latch keeps glitches off the gated clock. At ss_100C_1v60
+a local latch's clock rises at about 1.9 ns and its launching flops see the
+clock at about 3.3 ns, which leaves about 9 ns for the path after the 0.42 ns
+setup and the uncertainty. At ff_n40C_1v95 the early latch clock adds its lead
+to the hold margin, and the cell's own hold requirement is negative. All 44
+gates take ``scan_en`` as test enable, so shift opens each one, and capture uses
+the functional enables. The regional gates that feed local gates are never
+padded, so every regional clock pin stays in its window, and the strobe path
+keeps the same two cycles with several nanoseconds of slack. The local gates sit
+below the regional gates, so the gated share keeps its flops, and ``u_anc``
+stays on the ungated tap. The revision code reads 0x20 with only
+``u_revision_bit5`` on its high output, adds no flop or crossing, and the
+testbench's values follow it. The faults are in the clock tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 8 28 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R2.0-1
+     - A local branch passes the regional gate and then its own ``sdlclkp_4``
+       before its tree. At ss the channel gate takes 0.39 ns into its tree's
+       root alone and 0.59 ns once its 13 local gates join (R2.0-2), and a
+       local gate takes 0.36 to 0.41 ns into its root, so a local branch
+       carries about 1.0 ns of gate delay where 1.2 carried 0.39 ns. The gates
+       start at 1.33 ns so that the longest tree of 1.2 ends under 3.3 ns
+       (``gate_latency`` in ``clock_trunk.tcl``), which gave that tree about
+       1.58 ns. A local branch ends under 3.5 ns only if its tree is 0.4 ns
+       shorter, although it runs from the same point beside the regional gate
+       to registers spread over the same channel, and the balance then delays
+       every other branch to the latest one.
+     - medium
+     - Derive the insertion with two gate levels in the plan. Feed each local
+       gate of the large groups (HB2's lines and pre-adders, the history) from
+       a buffer of the regional tree near the centroid of its registers, so
+       that the gate takes the place of a tree level, and keep only the small
+       groups beside the regional gate.
+     - sign-off clocks check (insertion at ss_100C_1v60)
+   * - R2.0-2
+     - ``clock_local.tcl`` joins the local gates to the regional gate's output
+       after the tree is built, so the tree builder never sees their load. The
+       channel gate then drives its tree's root and 13 clock pins of 4.0 fF
+       each, about 58 fF with the wire of their stack, and the stream copy
+       drives 9. The channel gate's delay rises from 0.39 to 0.59 ns and its
+       output slew from 0.13 to 0.37 ns, and the stream copy's from 0.36 to
+       0.50 ns and 0.10 to 0.26 ns, against the tree's slew target of 0.2 ns.
+       The trunk script records the same case at the calibration gate loaded
+       with ten chains (0.6 ns and 0.4 ns of slew), which is why a gate drives
+       only buffers elsewhere.
+     - medium
+     - Join the local gates through a ``clkbuf_16`` of their own beside the
+       regional gate, as the chains are joined, before the balance measures the
+       branches.
+     - to be covered by the output slew of each gate in the clock stage's
+       branch report after the local gates join, then the sign-off clocks
+       check
+   * - R2.0-3
+     - ``clock_balance.tcl`` gives a regional gate that feeds local gates no
+       room at its clock pin, so the whole early of the channel and stream
+       branches, which hold most flops and the stream's port registers, goes
+       ahead of the tree's top. That pad is made in round 0 only, aimed 0.1 ns
+       short, and the script's own note gives 0.25 ns of overshoot there.
+       ``latest`` is fixed in round 0, so a branch that overshoots is not
+       corrected. The branch means then span up to 0.35 ns, and with the tree
+       builder's 0.15 ns inside a tree and 0.02 to 0.05 ns more on extracted
+       wires the skew reaches 0.55 ns against the limit of 0.6 ns.
+     - medium
+     - Pad the regional gate at its clock pin by the smallest early of its own
+       branch and of its local branches, within ``gate_ceiling``, so that they
+       move together. The remainder goes ahead of the tree's top and to the
+       local gates, and round 1 corrects the regional branches as well.
+     - sign-off clocks check (skew over gated, ungated and SRAM clock pins)
+   * - R2.0-4
+     - The trunk hook moves the registers that an SRAM read port feeds onto
+       that port's clock net only when they are on the regional net
+       (``clock_trunk.tcl``, line 143). ``read_data`` is now behind its local
+       gate, so it stays on a tree rooted beside the regional gate. The path
+       from the banks' ``dout0``, valid only after the falling edge, has half a
+       cycle, and it now sees the skew between the bank's ``clk0`` pin, padded
+       to the mean of all registers, and that branch, up to about 0.3 ns the
+       wrong way.
+     - low
+     - Pad the branch of ``u_load_gate_read_data`` to no earlier than its
+       banks' ``clk0`` pins, since a local gate has no ceiling.
+     - sign-off timing check (setup at ss_100C_1v60 from ``dout0`` to
+       ``read_data``)
