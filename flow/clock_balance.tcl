@@ -18,16 +18,23 @@ set balance_slack 0.15
 set gate_ceiling 1.62                   ;# ns at ss_100C_1v60, one clkbuf_8 under 1.7
 set sram_pins [sram_clock_pins]
 
-# A regional gate that feeds local gates is not delayed at its clock pin,
-# which would move its local branches as well, and a local gate has no
-# window of its own.
-set local_parents {}
+# A regional gate and the local gates below it move together when the
+# regional gate's clock pin is delayed. That pin takes the least that any of
+# them lacks, within gate_ceiling, each local gate the rest of its own at its
+# clock pin, and the regional gate's own tree the rest of its own ahead of
+# its top. A local gate has no window of its own.
+set parent_of {}
+set gate_names {}
 dict for {name branch} $branches {
-  lassign $branch root net inst
-  foreach iterm [clock_sinks $net] {
-    if { [string match *dlclkp* [[[$iterm getInst] getMaster] getName]] } {
-      dict set local_parents $name 1
+  dict set gate_names [[lindex $branch 2] getName] $name
+}
+dict for {name branch} $branches {
+  if { [string match *u_load_gate_* $name] } {
+    set above [gate_above [lindex $branch 2]]
+    if { $above eq "" || ![dict exists $gate_names [$above getName]] } {
+      utl::error FLW 877 "No regional gate above the local gate $name."
     }
+    dict set parent_of $name [dict get $gate_names [$above getName]]
   }
 }
 for {set round 0} {$round < 2} {incr round} {
@@ -43,18 +50,31 @@ for {set round 0} {$round < 2} {incr round} {
   if { $round == 0 } {
     set latest [tcl::mathfunc::max {*}[dict values $means]]
   }
+  set earlies {}
+  dict for {name mean} $means {
+    dict set earlies $name [expr {$latest - $balance_slack - $mean}]
+  }
+  set family {}
+  dict for {name parent} $parent_of {
+    if { [dict exists $earlies $name] } {
+      dict lappend family $parent [dict get $earlies $name]
+    }
+  }
+  set applied {}
   dict for {name branch} $branches {
     lassign $branch root net inst
     if { ![dict exists $means $name] } {
       continue
     }
-    set early [expr {$latest - $balance_slack - [dict get $means $name]}]
-    if { [dict exists $local_parents $name] } {
-      set room 0.0
-    } elseif { [string match *u_load_gate_* $name] } {
+    set early [dict get $earlies $name]
+    if { [dict exists $parent_of $name] } {
+      set early [expr {$early - [dict get $applied [dict get $parent_of $name]]}]
       set room $early
     } else {
       set room [expr {$gate_ceiling - [clock_latency $root]}]
+      if { [dict exists $family $name] } {
+        set room [expr {min($room, [tcl::mathfunc::min {*}[dict get $family $name]])}]
+      }
     }
     dict for {pin place} $sram_pins {
       lassign [split $pin /] macro_name pin_name
@@ -66,6 +86,7 @@ for {set round 0} {$round < 2} {incr round} {
     utl::info FLW 767 [format "Branch %s: registers at %.3f ns on average, %.3f ns early, %.3f ns of room at the gate." \
       $name [dict get $means $name] $early $room]
     set delay [expr {max(0.0, min($early, $room))}]
+    dict set applied $name $delay
     lassign [$inst getLocation] x y
     if { $delay > $clock_pad_tolerance } {
       pad_clock_pins [list $root] [expr {[clock_latency $root] + $delay}] clock_balance_${name}_$round [list $x $y] 0.12

@@ -1,22 +1,18 @@
 source [file join [file dirname [info script]] clock_procs.tcl]
 
 # LOCAL GATES
-# The trunk hook parked each local gate's clock pin on a net of its branch.
-# The gate's output now drives the root of its leaf tree alone, and takes
-# the local gates beside it.
+# The trunk hook fed each branch's local gates from a buffer beside its
+# regional gate, whose input waited on the gate's own clock. The buffer now
+# takes the gate's output, beside the root of its leaf tree.
 set block [ord::get_db_block]
 set branches [clock_branches]
-foreach net [$block getNets] {
-  if { ![regexp {^clock_local_(\w+)$} [$net getName] -> name] } {
+foreach inst [$block getInsts] {
+  if { ![regexp {^clock_drive_(\w+)_local$} [$inst getName] -> name] } {
     continue
   }
   lassign [dict get $branches $name] root gated gate
-  set count 0
-  foreach iterm [clock_sinks $net] {
-    $iterm disconnect
-    $iterm connect $gated
-    incr count
-  }
-  odb::dbNet_destroy $net
-  utl::info FLW 876 "Branch $name: $count local gates on [$gated getName]."
+  set input [$inst findITerm A]
+  $input disconnect
+  $input connect $gated
+  utl::info FLW 876 "Branch $name: local gates fed from [$gated getName] through [$inst getName]."
 }

@@ -112,7 +112,7 @@ proc clock_branches {} {
 
   # Each local gate is a branch of its own below its regional gate.
   foreach inst [$block getInsts] {
-    if { [regexp {u_load_gate_\w+\.u_cell$} [$inst getName]]
+    if { [regexp {u_load_gate_\w+\.u_cell(_\d+)?$} [$inst getName]]
          && [string match *dlclkp* [[$inst getMaster] getName]] } {
       dict set branches [$inst getName] [list "[$inst getName]/CLK" [[$inst findITerm GCLK] getNet] $inst]
     }
@@ -189,7 +189,8 @@ proc tree_tops {net} {
   set tops {}
   foreach iterm [clock_sinks $net] {
     set inst [$iterm getInst]
-    if { ![string match clock_macro_* [$inst getName]] && ![string match *dlclkp* [[$inst getMaster] getName]] } {
+    if { ![string match clock_macro_* [$inst getName]] && ![string match clock_drive_*_local [$inst getName]]
+         && ![string match *dlclkp* [[$inst getMaster] getName]] } {
       lappend tops [iterm_name $iterm]
     }
   }
@@ -308,5 +309,28 @@ proc chain_source {region gate} {
   [$buffer findITerm A] connect [[$gate findITerm GCLK] getNet]
   [$buffer findITerm X] connect $net
   return $net
+}
+
+# The clock gate above a local gate, through the buffers of its feed
+proc gate_above {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set step 0} {$step < 40} {incr step} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if { [$iterm getIoType] eq "OUTPUT" } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver eq "NULL" } {
+      return ""
+    }
+    if { [string match *dlclkp* [[$driver getMaster] getName]] } {
+      return $driver
+    }
+    set net [[lindex [lmap iterm [$driver getITerms] {
+      expr {[$iterm getIoType] eq "INPUT" && [$iterm getSigType] eq "SIGNAL" ? $iterm : [continue]}
+    }] 0] getNet]
+  }
+  return ""
 }
 

@@ -160,39 +160,6 @@ if { [lsort [lsearch -all -inline -regexp -not [dict keys $branches] {_(stream|s
   utl::error FLW 763 "Expected the gates ch0, ch1 and cal on clk_core, found [dict keys $branches]."
 }
 
-# LOCAL GATES
-# A local gate below a regional gate, or below its stream copy, stands beside
-# it, and its own tree is built from it as from a leaf. Left on the gated
-# net, its clock pin would take a register's latency and its registers a
-# whole tree more. Its clock pin waits on a net without driver, which the
-# hook after the tree joins to the gate's output (clock_local.tcl).
-set local_nets {}
-dict for {name branch} $branches {
-  lassign $branch inst pin gated x y
-  set row 0
-  foreach iterm [clock_sinks $gated] {
-    set local [$iterm getInst]
-    if { ![string match *dlclkp* [[$local getMaster] getName]] } {
-      continue
-    }
-    set parked [$block findNet clock_local_$name]
-    if { $parked eq "NULL" } {
-      set parked [odb::dbNet_create $block clock_local_$name]
-      $parked setSigType CLOCK
-    }
-    $iterm disconnect
-    $iterm connect $parked
-    lassign [$inst getLocation] gate_x gate_y
-    $local setLocation [expr {$gate_x + round(12.0 * $dbu)}] [expr {$gate_y + $row * round(2.72 * $dbu)}]
-    $local setPlacementStatus PLACED
-    lappend local_nets [[$local findITerm GCLK] getNet]
-    incr row
-  }
-  if { $row > 0 } {
-    utl::info FLW 875 "Branch $name: $row local gates beside its gate."
-  }
-}
-
 # UNGATED TAP
 # Every other sink of clk_core moves to the net of one buffer at their
 # centroid. A buffer ahead of it stands where a gate would, and the hook
@@ -360,6 +327,86 @@ dict for {name branch} $branches {
   utl::info FLW 764 [format "Branch %s: %.3f ns at %s/%s, tap %s." $name [clock_latency "[$inst getName]/$pin"] \
     [$inst getName] $pin $tap]
 }
+
+# LOCAL GATES
+# A local gate adds a level below its regional gate, about 0.4 ns at the
+# slow corner. Each is split by place into copies of at most
+# local_group_size registers, each copy at its registers' centroid, so that
+# it stands where a leaf tree's middle buffer would and its own tree stays
+# short. The copies of one branch hang on a tree of their own from a buffer
+# beside the regional gate, which the hook after the tree moves onto the
+# gate's output (clock_local.tcl), so that the gate drives two buffers only.
+# Left on the gated net, a local gate's clock pin would take a register's
+# latency and its registers a whole tree more.
+set local_group_size 160
+set local_drive_master sky130_fd_sc_hd__clkbuf_16
+
+proc split_by_place {sinks limit} {
+  if { [llength $sinks] <= $limit } {
+    return [list $sinks]
+  }
+  set points [lmap iterm $sinks { lassign [$iterm getAvgXY] found x y; list $iterm $x $y }]
+  set xs [lmap point $points { lindex $point 1 }]
+  set ys [lmap point $points { lindex $point 2 }]
+  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                   >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lmap point [lsort -integer -index $index $points] { lindex $point 0 }]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_by_place [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [split_by_place [lrange $sorted $half end] $limit]]
+}
+
+set local_nets {}
+dict for {name branch} $branches {
+  lassign $branch inst pin gated x y
+  set locals {}
+  foreach iterm [clock_sinks $gated] {
+    if { [string match *dlclkp* [[[$iterm getInst] getMaster] getName]] } {
+      lappend locals $iterm
+    }
+  }
+  if { [llength $locals] == 0 } {
+    continue
+  }
+  set feed [odb::dbNet_create $block clock_local_$name]
+  $feed setSigType CLOCK
+  lassign [$inst getLocation] gate_x gate_y
+  new_cell $local_drive_master clock_drive_${name}_local [expr {$gate_x + round(8.0 * $dbu)}] $gate_y \
+    [[$inst findITerm $pin] getNet] $feed
+  lappend local_nets $feed
+  set copies 0
+  foreach iterm $locals {
+    set local [$iterm getInst]
+    $iterm disconnect
+    $iterm connect $feed
+    set output [[$local findITerm GCLK] getNet]
+    set groups [split_by_place [clock_sinks $output] $local_group_size]
+    foreach group $groups index [lsearch -all $groups *] {
+      set copy $local
+      set copy_net $output
+      if { $index > 0 } {
+        set copy [odb::dbInst_create $block [$local getMaster] "[$local getName]_$index"]
+        foreach gate_pin {GATE SCE} {
+          [$copy findITerm $gate_pin] connect [[$local findITerm $gate_pin] getNet]
+        }
+        [$copy findITerm CLK] connect $feed
+        set copy_net [odb::dbNet_create $block "[$output getName]_$index"]
+        $copy_net setSigType CLOCK
+        [$copy findITerm GCLK] connect $copy_net
+        foreach sink $group {
+          $sink disconnect
+          $sink connect $copy_net
+        }
+        incr copies
+      }
+      $copy setLocation {*}[centroid_of $group]
+      $copy setPlacementStatus PLACED
+      lappend local_nets $copy_net
+    }
+  }
+  utl::info FLW 875 "Branch $name: [llength $locals] local gates and $copies copies on [$feed getName]."
+}
+detailed_placement
 
 # LEAF TREES
 # The tree builder builds below the gates and the ungated buffer only, and
