@@ -14,6 +14,12 @@ SCAN_TB = TESTS / "load_gate_scan_tb.sv"
 RUNS = ["workload", "backpressure", "scan"]
 GATE = re.compile(r"^\s*clock_gate\s+(u_load_gate_\w+)\s*\(", re.MULTILINE)
 
+# Survivors of sign-off's mutant check that change only a gate's edges: number, file, line, mutated line.
+MUTANTS = [
+    ("104", "halfband_decimator.sv", "assign imaginary_load = stage_valid & stage_pass;",
+     "assign imaginary_load = 1'b1 & stage_pass;", "u_load_gate_out_imaginary"),
+]
+
 
 def design_files(source, swaps):
     design = json.loads((source / "design.json").read_text())
@@ -104,6 +110,14 @@ def faults(source, work):
              f".{gate} never opened")
         copy(f"no_test_enable.{gate}", path, connection(text, start, end, "test_enable", "1'b0"), "scan",
              f".{gate} held back an edge in scan shift")
+
+    for number, name, line, mutated, gate in MUTANTS:
+        path = source / "rtl" / name
+        text = path.read_text()
+        if text.count(line) != 1:
+            sys.exit(f"mutant {number}: '{line}' is not once in {path}")
+        copy(f"mutant_{number}", path, text.replace(line, mutated), "workload",
+             f".{gate} passed an edge where its group does not load")
     return made
 
 
