@@ -1,6 +1,6 @@
 diff -ruN a/rtl/dfe_channel.sv b/rtl/dfe_channel.sv
---- a/rtl/dfe_channel.sv	2026-12-21 10:09:48.344004431 +0000
-+++ b/rtl/dfe_channel.sv	2026-12-21 10:09:48.347789826 +0000
+--- a/rtl/dfe_channel.sv	2026-12-21 10:20:39.707853918 +0000
++++ b/rtl/dfe_channel.sv	2026-12-21 10:20:39.710577777 +0000
 @@ -9,6 +9,7 @@
      input  logic         clk_core,
      input  logic         clk_gated,
@@ -34,8 +34,8 @@ diff -ruN a/rtl/dfe_channel.sv b/rtl/dfe_channel.sv
          .y_data(y_data),
          .out_data(out_data),
 diff -ruN a/rtl/downconverter.sv b/rtl/downconverter.sv
---- a/rtl/downconverter.sv	2026-12-21 10:09:48.343651029 +0000
-+++ b/rtl/downconverter.sv	2026-12-21 10:09:48.347439961 +0000
+--- a/rtl/downconverter.sv	2026-12-21 10:20:39.707592399 +0000
++++ b/rtl/downconverter.sv	2026-12-21 10:20:39.710213786 +0000
 @@ -2,6 +2,7 @@
  module downconverter (
      input  logic        clk,
@@ -61,8 +61,8 @@ diff -ruN a/rtl/downconverter.sv b/rtl/downconverter.sv
          .in_first(u_first),
          .in_odd(u_tag[0]),
 diff -ruN a/rtl/halfband_decimator.sv b/rtl/halfband_decimator.sv
---- a/rtl/halfband_decimator.sv	2026-12-21 10:09:48.343841706 +0000
-+++ b/rtl/halfband_decimator.sv	2026-12-21 10:09:48.347638704 +0000
+--- a/rtl/halfband_decimator.sv	2026-12-21 10:20:39.707707034 +0000
++++ b/rtl/halfband_decimator.sv	2026-12-21 10:20:39.710434178 +0000
 @@ -9,6 +9,7 @@
  ) (
      input  logic                 clk,
@@ -222,8 +222,8 @@ diff -ruN a/rtl/halfband_decimator.sv b/rtl/halfband_decimator.sv
      end
  
 diff -ruN a/rtl/madang_dfe.sv b/rtl/madang_dfe.sv
---- a/rtl/madang_dfe.sv	2026-12-21 10:09:48.343408205 +0000
-+++ b/rtl/madang_dfe.sv	2026-12-21 10:09:48.347047887 +0000
+--- a/rtl/madang_dfe.sv	2026-12-21 10:20:39.707372297 +0000
++++ b/rtl/madang_dfe.sv	2026-12-21 10:20:39.709942207 +0000
 @@ -166,6 +166,7 @@
          .clk_core(clk_core),
          .clk_gated(clk_ch0),
@@ -241,8 +241,8 @@ diff -ruN a/rtl/madang_dfe.sv b/rtl/madang_dfe.sv
          .cal_pulse(cal_pulse),
          .gain_core0(gain[1][0]),
 diff -ruN a/rtl/stream_out.sv b/rtl/stream_out.sv
---- a/rtl/stream_out.sv	2026-12-21 10:09:48.343794388 +0000
-+++ b/rtl/stream_out.sv	2026-12-21 10:09:48.347599580 +0000
+--- a/rtl/stream_out.sv	2026-12-21 10:20:39.707669283 +0000
++++ b/rtl/stream_out.sv	2026-12-21 10:20:39.710346604 +0000
 @@ -2,6 +2,7 @@
  module stream_out (
      input  logic        clk,
@@ -251,92 +251,27 @@ diff -ruN a/rtl/stream_out.sv b/rtl/stream_out.sv
      input  logic        y_valid,
      input  logic [31:0] y_data,
      output logic [31:0] out_data,
-@@ -41,16 +42,88 @@
-         end
+@@ -42,15 +43,23 @@
      end
  
--    // a retiring word's place can take the new one
+     // a retiring word's place can take the new one
 -    always_ff @(posedge clk) begin
 -        if (push) begin
 -            fifo[read_pointer + count[2:0]] <= y_data;
-+    // ENTRY GATES
-+    // A retiring word's place can take the new one.
-+    logic [2:0] write_index;
-+    logic [7:0] entry_load;
-+    logic [7:0] entry_clk;
+-        end
++    logic fifo_clk;
 +
-+    assign write_index = read_pointer + count[2:0];
-+    assign entry_load = {8{push}} & (8'd1 << write_index);
-+
-+    clock_gate u_load_gate_entry0 (
++    clock_gate u_load_gate_fifo (
 +        .clk(clk),
-+        .enable(entry_load[0]),
++        .enable(push),
 +        .test_enable(scan_en),
-+        .gated_clk(entry_clk[0])
++        .gated_clk(fifo_clk)
 +    );
 +
-+    clock_gate u_load_gate_entry1 (
-+        .clk(clk),
-+        .enable(entry_load[1]),
-+        .test_enable(scan_en),
-+        .gated_clk(entry_clk[1])
-+    );
-+
-+    clock_gate u_load_gate_entry2 (
-+        .clk(clk),
-+        .enable(entry_load[2]),
-+        .test_enable(scan_en),
-+        .gated_clk(entry_clk[2])
-+    );
-+
-+    clock_gate u_load_gate_entry3 (
-+        .clk(clk),
-+        .enable(entry_load[3]),
-+        .test_enable(scan_en),
-+        .gated_clk(entry_clk[3])
-+    );
-+
-+    clock_gate u_load_gate_entry4 (
-+        .clk(clk),
-+        .enable(entry_load[4]),
-+        .test_enable(scan_en),
-+        .gated_clk(entry_clk[4])
-+    );
-+
-+    clock_gate u_load_gate_entry5 (
-+        .clk(clk),
-+        .enable(entry_load[5]),
-+        .test_enable(scan_en),
-+        .gated_clk(entry_clk[5])
-+    );
-+
-+    clock_gate u_load_gate_entry6 (
-+        .clk(clk),
-+        .enable(entry_load[6]),
-+        .test_enable(scan_en),
-+        .gated_clk(entry_clk[6])
-+    );
-+
-+    clock_gate u_load_gate_entry7 (
-+        .clk(clk),
-+        .enable(entry_load[7]),
-+        .test_enable(scan_en),
-+        .gated_clk(entry_clk[7])
-+    );
-+
-+    for (genvar k = 0; k < 8; k++) begin : g_entry
-+        always_ff @(posedge entry_clk[k]) begin
-+            fifo[k] <= y_data;
-         end
++    always_ff @(posedge fifo_clk) begin
++        fifo[read_pointer + count[2:0]] <= y_data;
      end
  
-+    // The words are read through a copy of the whole array, which keeps them
-+    // as eight registers in the sign-off RTL reader. As a memory with eight
-+    // write clocks they could not be mapped, and its proofs would stop.
-+    logic [31:0] entry_word [8];
-+
-+    assign entry_word = fifo;
-+
      // OUTPUT REGISTER
      logic load;
      logic offer;
@@ -344,13 +279,12 @@ diff -ruN a/rtl/stream_out.sv b/rtl/stream_out.sv
  
      assign load = out_ready | ~out_valid;
      assign offer = (waiting != 4'd0);
-@@ -92,10 +165,19 @@
-     // the pattern mode.
-     (* keep *) logic [31:0] next_word;
+@@ -94,8 +103,17 @@
  
--    assign next_word = pattern ? {pattern_value, ~pattern_value} : fifo[next_pointer];
-+    assign next_word = pattern ? {pattern_value, ~pattern_value} : entry_word[next_pointer];
-+
+     assign next_word = pattern ? {pattern_value, ~pattern_value} : fifo[next_pointer];
+ 
+-    always_ff @(posedge clk) begin
+-        if (load & offer) begin
 +    // The gate opens on offer alone and the register keeps its load term,
 +    // because out_ready must reach no gate latch within its input budget.
 +    clock_gate u_load_gate_out_data (
@@ -359,17 +293,15 @@ diff -ruN a/rtl/stream_out.sv b/rtl/stream_out.sv
 +        .test_enable(scan_en),
 +        .gated_clk(out_clk)
 +    );
- 
--    always_ff @(posedge clk) begin
--        if (load & offer) begin
++
 +    always_ff @(posedge out_clk) begin
 +        if (load) begin
              out_data <= next_word;
          end
      end
 diff -ruN a/rtl/wl_equalizer.sv b/rtl/wl_equalizer.sv
---- a/rtl/wl_equalizer.sv	2026-12-21 10:09:48.343685123 +0000
-+++ b/rtl/wl_equalizer.sv	2026-12-21 10:09:48.347541862 +0000
+--- a/rtl/wl_equalizer.sv	2026-12-21 10:20:39.707626343 +0000
++++ b/rtl/wl_equalizer.sv	2026-12-21 10:20:39.710295439 +0000
 @@ -4,6 +4,7 @@
  ) (
      input  logic         clk,
