@@ -514,11 +514,11 @@ The gates of one channel, under ``u_chN`` with ``TAPS = 4``:
      - 32
      - ``port_wait``
      - 0.08%
-   * - ``u_stream.u_load_gate_entry0`` to ``entry7``
-     - ``fifo[k]``
-     - 32 each
-     - ``push`` and ``read_pointer + count[2:0] == k``
-     - 2.3% each
+   * - ``u_stream.u_load_gate_fifo``
+     - ``fifo``
+     - 256
+     - ``push``
+     - 18.5%
    * - ``u_stream.u_load_gate_out_data``
      - ``out_data``
      - 32
@@ -527,16 +527,20 @@ The gates of one channel, under ``u_chN`` with ``TAPS = 4``:
 
 The half-band gates are those of ``halfband_decimator``, whose ports
 ``in_valid``, ``in_odd`` and ``in_first`` come from flops of the stage before.
-A channel has 22 local gates over 1,757 flops, and the block 44 over 3,514.
+A channel has 15 local gates over 1,757 flops, and the block 30 over 3,514.
 The history has ``32 * HISTORY`` flops, 192 with ``TAPS = 8``. The open share
 is the part of all ``clk_core`` cycles of the testbench's workload run, in
 which the channel gates are open for 84%. In steady traffic it is 4 of 9 cycles
 for HB1 and HB2's two passes, and 2 of 9 for HB2's lines and output, the
 equalizer and the stream.
 
-The stream's output register is the one exception to the rule on enables. Its
-gate opens on ``offer`` alone and the register keeps ``outN_ready`` in its load
-term, because ``outN_ready`` must reach nothing but that register and ``took``
+The output FIFO has one gate, opened by ``push``, and the write address still
+selects the entry that loads. A gate for each entry would give the array eight
+write clocks, which sign-off's proofs of equivalent mutants cannot map.
+
+The stream's output register keeps part of its load term too. Its gate opens
+on ``offer`` alone and the register keeps ``outN_ready`` in its load term,
+because ``outN_ready`` must reach nothing but that register and ``took``
 within its input budget. A gate opened and not used while ready is low costs
 one edge.
 
