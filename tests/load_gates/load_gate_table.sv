@@ -22,15 +22,9 @@
 `LOAD_ROW(wl_equalizer, read_data, "u_load_gate_read_data", port_wait)
 
 // OUTPUT STREAM
-// Entry k takes a pushed word when the FIFO is not full and k is the write place.
-`LOAD_ROW(stream_out, entry0, "u_load_gate_entry0", y_valid && count - 4'(took) != 4'd8 && 3'(read_pointer + count[2:0]) == 3'd0)
-`LOAD_ROW(stream_out, entry1, "u_load_gate_entry1", y_valid && count - 4'(took) != 4'd8 && 3'(read_pointer + count[2:0]) == 3'd1)
-`LOAD_ROW(stream_out, entry2, "u_load_gate_entry2", y_valid && count - 4'(took) != 4'd8 && 3'(read_pointer + count[2:0]) == 3'd2)
-`LOAD_ROW(stream_out, entry3, "u_load_gate_entry3", y_valid && count - 4'(took) != 4'd8 && 3'(read_pointer + count[2:0]) == 3'd3)
-`LOAD_ROW(stream_out, entry4, "u_load_gate_entry4", y_valid && count - 4'(took) != 4'd8 && 3'(read_pointer + count[2:0]) == 3'd4)
-`LOAD_ROW(stream_out, entry5, "u_load_gate_entry5", y_valid && count - 4'(took) != 4'd8 && 3'(read_pointer + count[2:0]) == 3'd5)
-`LOAD_ROW(stream_out, entry6, "u_load_gate_entry6", y_valid && count - 4'(took) != 4'd8 && 3'(read_pointer + count[2:0]) == 3'd6)
-`LOAD_ROW(stream_out, entry7, "u_load_gate_entry7", y_valid && count - 4'(took) != 4'd8 && 3'(read_pointer + count[2:0]) == 3'd7)
+// The FIFO takes a pushed word when it is not full.
+`LOAD_ROW(stream_out, fifo, "u_load_gate_fifo", y_valid && count - 4'(took) != 4'd8)
+
 // The specification lets the output register's gate open on a waiting word
 // alone, so that out_ready reaches no gate latch. An edge while ready is low is
 // then counted as spare, and an edge with no word waiting still fails.
