@@ -10,13 +10,6 @@ PNR_FLOW = cd $(FLOW_WORK) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makef
 	WORK_HOME=$(FLOW_WORK) RESULTS_DIR=$(RESULTS) LOG_DIR=$(LOGS) \
 	REPORTS_DIR=$(REPORTS) OBJECTS_DIR=$(FLOW_WORK)/objects
 
-# Release 2.0's repairs run with laypnr's own settings of tools/repair_settings.tcl,
-# which the layout's hooks source where this names it. Earlier releases keep
-# the settings they were built with.
-ifeq ($(RELEASE),2.0)
-export REPAIR_SETTINGS_TCL := $(ROOT)/tools/repair_settings.tcl
-endif
-
 # The grid check takes each part of a supply net that has a pin of the block
 # as fed. Each SRAM is such a part, fed by the chip from met5.
 export GRID_CHECK_ARGS := -fed_at_ports
