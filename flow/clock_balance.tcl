@@ -14,9 +14,12 @@ set branches [clock_branches]
 # ahead of a tree's top overshot by 0.25 ns. A gate is never taken past
 # gate_ceiling, so that one more cell keeps it 0.1 ns inside its window, nor
 # its SRAM chains past the latest branch, since they move with it. The routed trees are balanced again by the sign-off timer.
-set balance_slack 0.15
-set gate_ceiling 1.62                   ;# ns at ss_100C_1v60, one clkbuf_8 under 1.7
+set balance_slack [expr {[info exists ::env(CLOCK_BALANCE_SLACK)] ? $::env(CLOCK_BALANCE_SLACK) : 0.15}]
+# Extracted wires read a padded gate up to 0.21 ns later than this estimate
+# (u_gate_cal at 1.826 ns in runs/r34 for 1.62 here).
+set gate_ceiling 1.48                   ;# ns at ss_100C_1v60
 set sram_pins [sram_clock_pins]
+set local_feed [expr {![info exists ::env(LOCAL_GATE_FEED)] || $::env(LOCAL_GATE_FEED)}]
 
 # A regional gate and the local gates below it move together when the
 # regional gate's clock pin is delayed. That pin takes the least that any of
@@ -95,9 +98,18 @@ for {set round 0} {$round < 2} {incr round} {
     # What the gate has no room for goes ahead of the tree's top, short by
     # 0.1 ns for the overshoot there.
     set rest [expr {$early - $delay - 0.1}]
+    # Copies of local gates that stand in the regional tree (LOCAL_GATE_FEED
+    # = 0) take that delay too, so it stops short of the earliest of them.
+    if { !$local_feed && [dict exists $family $name] } {
+      set rest [expr {min($rest, [tcl::mathfunc::min {*}[dict get $family $name]] - $delay - 0.1)}]
+    }
     if { $round == 0 && $rest > $clock_pad_tolerance } {
       set tops [tree_tops $net]
       pad_clock_pins $tops [expr {[clock_latency [lindex $tops 0]] + $rest}] clock_balance_${name}_top [list $x $y]
+      # ... and their own pads count it as applied.
+      if { !$local_feed } {
+        dict set applied $name [expr {$delay + $rest}]
+      }
     }
   }
 }

@@ -102,7 +102,7 @@ proc clock_branches {} {
   set block [ord::get_db_block]
   set branches {}
   foreach inst [$block getInsts] {
-    if { [regexp {u_gate_(\w+)\.u_cell(_stream|_sram)?$} [$inst getName] -> region copy]
+    if { [regexp {u_gate_(\w+)\.u_cell(_stream|_sram|_part\d+)?$} [$inst getName] -> region copy]
          && [string match *sdlclkp* [[$inst getMaster] getName]] } {
       dict set branches $region$copy [list "[$inst getName]/CLK" [[$inst findITerm GCLK] getNet] $inst]
     }
@@ -184,12 +184,14 @@ proc registers_fed_by {macro pattern} {
 }
 
 # Input pins at the top of a branch's tree, below its gate, without the
-# chains to the SRAMs
+# chains to the SRAMs and without the feed of the local gates, by its buffer
+# or, once that is gone, by the root of the tree built on its net
 proc tree_tops {net} {
   set tops {}
   foreach iterm [clock_sinks $net] {
     set inst [$iterm getInst]
     if { ![string match clock_macro_* [$inst getName]] && ![string match clock_drive_*_local [$inst getName]]
+         && ![string match *_clock_local_* [$inst getName]]
          && ![string match *dlclkp* [[$inst getMaster] getName]] } {
       lappend tops [iterm_name $iterm]
     }

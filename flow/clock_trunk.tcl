@@ -35,6 +35,27 @@ set port_box [[lindex [$port getBPins] 0] getBBox]
 set trunk_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
 set core [$block getCoreArea]
 
+# Splits sinks into the fewest groups of at most limit, cutting each set
+# across its longer side in the ratio of the groups on either side.
+proc split_by_place {sinks limit {count 0}} {
+  if { $count == 0 } {
+    set count [expr {([llength $sinks] + $limit - 1) / $limit}]
+  }
+  if { $count <= 1 } {
+    return [list $sinks]
+  }
+  set points [lmap iterm $sinks { lassign [$iterm getAvgXY] found x y; list $iterm $x $y }]
+  set xs [lmap point $points { lindex $point 1 }]
+  set ys [lmap point $points { lindex $point 2 }]
+  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                   >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lmap point [lsort -integer -index $index $points] { lindex $point 0 }]
+  set first [expr {$count / 2}]
+  set cut [expr {round(double([llength $sorted]) * $first / $count)}]
+  return [concat [split_by_place [lrange $sorted 0 [expr {$cut - 1}]] $limit $first] \
+    [split_by_place [lrange $sorted $cut end] $limit [expr {$count - $first}]]]
+}
+
 # REGIONAL GATES
 # Each gate moves to the centroid of its own sinks: the registers behind it
 # and the clock pins of its SRAMs.
@@ -65,6 +86,46 @@ foreach iterm [$root getITerms] {
       $iterm connect $stream_net
     }
   }
+  # A channel's registers and local gates spread over about a millimetre,
+  # and the tree from one gate over all of them took three levels before a
+  # local gate and its registers, which then came 0.4 to 0.7 ns after those
+  # behind the stream copy, whose registers stand close (runs/r35). Where
+  # REGIONAL_GATE_SPLIT names the region, its registers and local gates are
+  # split by place into REGIONAL_GATE_PARTS parts, the first staying with
+  # the gate, each other with a copy of the gate at its centroid, with a tap
+  # of its own. The SRAM clock pins stay with the gate.
+  set parts 1
+  if { [info exists ::env(REGIONAL_GATE_SPLIT)] && [lsearch -exact $::env(REGIONAL_GATE_SPLIT) $region] >= 0 } {
+    set parts $::env(REGIONAL_GATE_PARTS)
+  }
+  if { $parts > 1 } {
+    set movable {}
+    foreach iterm [clock_sinks $gated] {
+      if { ![[[$iterm getInst] getMaster] isBlock] } {
+        lappend movable $iterm
+      }
+    }
+    set groups [split_by_place $movable [llength $movable] $parts]
+    for {set index 1} {$index < [llength $groups]} {incr index} {
+      set group [lindex $groups $index]
+      set part_net [odb::dbNet_create $block "clock_gate_${region}_part$index"]
+      $part_net setSigType CLOCK
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $part_net
+      }
+      lassign [centroid_of $group] part_x part_y
+      set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_part$index"]
+      $copy setLocation $part_x $part_y
+      $copy setPlacementStatus PLACED
+      foreach pin {GATE SCE} {
+        [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+      }
+      [$copy findITerm GCLK] connect $part_net
+      dict set branches ${region}_part$index [list $copy CLK $part_net $part_x $part_y]
+    }
+  }
+
   lassign [centroid_of [clock_sinks $gated]] x y
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
@@ -156,7 +217,7 @@ foreach iterm [$root getITerms] {
     $clock_pin connect [lindex $choice 0]
   }
 }
-if { [lsort [lsearch -all -inline -regexp -not [dict keys $branches] {_(stream|sram)$}]] ne {cal ch0 ch1} } {
+if { [lsort [lsearch -all -inline -regexp -not [dict keys $branches] {_(stream|sram|part\d+)$}]] ne {cal ch0 ch1} } {
   utl::error FLW 763 "Expected the gates ch0, ch1 and cal on clk_core, found [dict keys $branches]."
 }
 
@@ -248,6 +309,7 @@ detailed_placement
 # clkbuf_4 put the cal registers 0.11 ns later), so clkbuf_1 is left out.
 # The branches are balanced below their gates once the leaf trees stand.
 set tap_masters {
+  sky130_fd_sc_hd__clkbuf_16
   sky130_fd_sc_hd__clkbuf_8
   sky130_fd_sc_hd__clkbuf_4
   sky130_fd_sc_hd__clkbuf_2
@@ -331,30 +393,27 @@ dict for {name branch} $branches {
 # LOCAL GATES
 # A local gate adds a level below its regional gate, about 0.4 ns at the
 # slow corner. Each is split by place into copies of at most
-# local_group_size registers, each copy at its registers' centroid, so that
-# it stands where a leaf tree's middle buffer would and its own tree stays
-# short. The copies of one branch hang on a tree of their own from a buffer
-# beside the regional gate, which the hook after the tree moves onto the
-# gate's output (clock_local.tcl), so that the gate drives two buffers only.
-# Left on the gated net, a local gate's clock pin would take a register's
-# latency and its registers a whole tree more.
-set local_group_size 160
+# LOCAL_GATE_FLOPS registers, each copy at its registers' centroid, so that
+# it stands where a leaf tree's last buffers would and its own tree stays one
+# or two levels deep: in a layout with copies of up to 160 registers their
+# trees took four inverter levels, 0.52 ns at the slow corner, and the
+# registers behind the local gates came 0.7 ns after those behind the
+# regional gates alone (runs/r34_local_gate_depth.rst). The copies of one
+# branch hang on a tree of their own, built from a buffer beside the
+# regional gate; the hook after the tree joins that tree's root to the gate's
+# output and removes the buffer (clock_local.tcl), so that the gate drives
+# two roots only. Left on the gated net, a local gate's clock pin would take
+# a register's latency and its registers a whole tree more.
+set local_group_size [expr {[info exists ::env(LOCAL_GATE_FLOPS)] ? $::env(LOCAL_GATE_FLOPS) : 160}]
 set local_drive_master sky130_fd_sc_hd__clkbuf_16
-
-proc split_by_place {sinks limit} {
-  if { [llength $sinks] <= $limit } {
-    return [list $sinks]
-  }
-  set points [lmap iterm $sinks { lassign [$iterm getAvgXY] found x y; list $iterm $x $y }]
-  set xs [lmap point $points { lindex $point 1 }]
-  set ys [lmap point $points { lindex $point 2 }]
-  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
-                   >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-  set sorted [lmap point [lsort -integer -index $index $points] { lindex $point 0 }]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [split_by_place [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-    [split_by_place [lrange $sorted $half end] $limit]]
-}
+# With LOCAL_GATE_FEED = 0 the copies stay on the regional gate's output
+# among its registers, and the tree builder, which counts the time behind a
+# gate as the sink's own insertion delay, places them as early as their trees
+# need.
+set local_feed [expr {[info exists ::env(LOCAL_GATE_FEED)] ? $::env(LOCAL_GATE_FEED) : 1}]
+# With LOCAL_GATE_TREES = 0 a copy drives its registers without a tree, as a
+# leaf buffer would, and stands in the regional tree's last level.
+set local_trees [expr {[info exists ::env(LOCAL_GATE_TREES)] ? $::env(LOCAL_GATE_TREES) : 1}]
 
 set local_nets {}
 dict for {name branch} $branches {
@@ -368,12 +427,16 @@ dict for {name branch} $branches {
   if { [llength $locals] == 0 } {
     continue
   }
-  set feed [odb::dbNet_create $block clock_local_$name]
-  $feed setSigType CLOCK
-  lassign [$inst getLocation] gate_x gate_y
-  new_cell $local_drive_master clock_drive_${name}_local [expr {$gate_x + round(8.0 * $dbu)}] $gate_y \
-    [[$inst findITerm $pin] getNet] $feed
-  lappend local_nets $feed
+  if { $local_feed } {
+    set feed [odb::dbNet_create $block clock_local_$name]
+    $feed setSigType CLOCK
+    lassign [$inst getLocation] gate_x gate_y
+    new_cell $local_drive_master clock_drive_${name}_local [expr {$gate_x + round(8.0 * $dbu)}] $gate_y \
+      [[$inst findITerm $pin] getNet] $feed
+    lappend local_nets $feed
+  } else {
+    set feed $gated
+  }
   set copies 0
   foreach iterm $locals {
     set local [$iterm getInst]
@@ -419,8 +482,18 @@ dict for {name branch} $branches {
     lappend leaf_nets [$net getName]
   }
 }
-foreach net $local_nets {
-  lappend leaf_nets [$net getName]
+# Copies of local gates that stand in the regional tree (LOCAL_GATE_FEED
+# = 0) get their own trees first, so that the regional tree, built next,
+# counts the time behind each copy as its insertion delay and feeds the copy
+# that much earlier than its registers.
+if { $local_feed } {
+  foreach net $local_nets {
+    lappend leaf_nets [$net getName]
+  }
+} elseif { [llength $local_nets] > 0 && $local_trees } {
+  set_dont_use $::env(DONT_USE_CELLS)
+  clock_tree_synthesis -clk_nets [lmap net $local_nets { $net getName }] -max_skew 0.15 -max_slew 0.2
+  utl::info FLW 878 "Trees below [llength $local_nets] copies of local gates built ahead of the regional trees."
 }
 foreach clock {clk_adc0 clk_adc1 clk_reg} {
   lappend leaf_nets [[[$block findBTerm $clock] getNet] getName]

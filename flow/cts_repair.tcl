@@ -24,7 +24,8 @@ if { [info exists ::env(RESET_BRANCH_FLOPS)] && $::env(RESET_BRANCH_FLOPS) ne ""
 set held [get_ports {scan_en test_mode}]
 unset_case_analysis $held
 estimate_parasitics -placement
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -max_wire_length 600
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) \
+  -max_wire_length [expr {[info exists ::env(CLOCK_REPAIR_MAX_WIRE)] ? $::env(CLOCK_REPAIR_MAX_WIRE) : 600}]
 set_case_analysis 0 $held
 
 # CONSTRAINTS
