@@ -248,7 +248,7 @@ $(POWER_SOURCES): $(RESULTS)/2_floorplan.odb FORCE
 clock_report = $(PYTHON) $(ROOT)/scripts/clock_report.py --def $(1) $(addprefix --lef ,$(LEFS)) \
 	--liberty $(CELL_LIB_DIR)/sky130_fd_sc_hd__$(CORNER_$(2)).lib \
 	$(addprefix --liberty ,$(filter %_$(2).lib,$(SRAM_LIBS))) --sdc $(SDC_func) \
-	--corner $(CORNER_$(2)) $(if $(filter fast,$(2)),--fast) \
+	--corner $(CORNER_$(2)) $(if $(filter fast,$(2)),--fast) $(if $(filter 2.0,$(RELEASE)),--plan-insertion 3.5) \
 	--rc-rules $(RCX_DIR)/rules.openrcx.sky130A.$(RC_$(2)).calibre
 
 # TIMING REPORTS

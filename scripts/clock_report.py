@@ -229,6 +229,9 @@ def main():
     parser.add_argument("--setrc", help="layer RC for estimates, used without --rc-rules")
     parser.add_argument("--open-window", metavar="ITEM",
                         help="print a miss of the gate window as open under this pending item")
+    parser.add_argument("--plan-insertion", type=float, default=PLAN_INSERTION,
+                        help="the plan's insertion at the slow corner, ns (doc/floorplan.rst: 3.3 for one gate "
+                        "level, 3.5 for release 2.0's two)")
     parser.add_argument("--pad-plan", help="write the delay that each early branch and SRAM clock pin needs, "
                         "and judge nothing")
     args = parser.parse_args()
@@ -303,8 +306,8 @@ def main():
         skew = max(every) - min(every)
         report.row("skew, all clk_core sinks (ns)", f"{skew:.3f}", f"at most {MAX_SKEW}", skew <= MAX_SKEW)
         if not args.fast:
-            report.row("  plan: insertion (ns)", f"{max(every):.3f}", f"at most {PLAN_INSERTION}",
-                       max(every) <= PLAN_INSERTION)
+            report.row("  plan: insertion (ns)", f"{max(every):.3f}", f"at most {args.plan_insertion}",
+                       max(every) <= args.plan_insertion)
             report.row("  plan: skew (ns)", f"{skew:.3f}", f"at most {PLAN_SKEW}", skew <= PLAN_SKEW)
 
     # GATED SHARE
