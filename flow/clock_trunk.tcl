@@ -309,10 +309,14 @@ detailed_placement
 # clkbuf_4 put the cal registers 0.11 ns later), so clkbuf_1 is left out.
 # The branches are balanced below their gates once the leaf trees stand.
 set tap_masters {
-  sky130_fd_sc_hd__clkbuf_16
   sky130_fd_sc_hd__clkbuf_8
   sky130_fd_sc_hd__clkbuf_4
   sky130_fd_sc_hd__clkbuf_2
+}
+# CLOCK_TAP_STRONG = 1 (release 2.0) lets a tap be a clkbuf_16 too, which
+# took the ch1 gate from 1.524 to 1.456 ns of estimate.
+if { [info exists ::env(CLOCK_TAP_STRONG)] && $::env(CLOCK_TAP_STRONG) } {
+  set tap_masters [linsert $tap_masters 0 sky130_fd_sc_hd__clkbuf_16]
 }
 set_propagated_clock [all_clocks]
 

@@ -42,6 +42,10 @@ export REGIONAL_GATE_PARTS = 2
 # ahead of the latest one, half the plan's skew, as the pads after routing do
 # (0.15 ns in release 1.x): fewer pads, which overshoot, and less power.
 export CLOCK_BALANCE_SLACK = 0.3
+# Taps may be clkbuf_16, and the balance takes no gate past 1.48 ns of
+# estimate, which extracted wires read up to 0.21 ns later (runs/r34).
+export CLOCK_TAP_STRONG = 1
+export CLOCK_GATE_CEILING = 1.48
 # The flops that drive an output and clear at reset take their reset from a
 # branch of its own, so that the output follows the reset pin within a
 # period at the slow corner.
