@@ -415,11 +415,13 @@ set local_drive_master sky130_fd_sc_hd__clkbuf_16
 # gate as the sink's own insertion delay, places them as early as their trees
 # need.
 set local_feed [expr {[info exists ::env(LOCAL_GATE_FEED)] ? $::env(LOCAL_GATE_FEED) : 1}]
-# With LOCAL_GATE_TREES = 0 a copy drives its registers without a tree, as a
-# leaf buffer would, and stands in the regional tree's last level.
+# With LOCAL_GATE_TREES = 0 a copy has no tree below it but one clock buffer
+# among its registers, and the pair stands in the regional tree's last level.
 set local_trees [expr {[info exists ::env(LOCAL_GATE_TREES)] ? $::env(LOCAL_GATE_TREES) : 1}]
+set local_leaf_master sky130_fd_sc_hd__clkbuf_16
 
 set local_nets {}
+set local_copies {}
 dict for {name branch} $branches {
   lassign $branch inst pin gated x y
   set locals {}
@@ -469,10 +471,31 @@ dict for {name branch} $branches {
       $copy setLocation {*}[centroid_of $group]
       $copy setPlacementStatus PLACED
       lappend local_nets $copy_net
+      lappend local_copies [list $copy $copy_net]
     }
   }
   utl::info FLW 875 "Branch $name: [llength $locals] local gates and $copies copies on [$feed getName]."
 }
+# Without a tree below it, a copy drives its registers through one clock
+# buffer at their centroid: the copy's own output reached 275 ps of slew at
+# tt_025C_1v80 on 16 registers (runs/r37), against 150 ps. The buffers go in
+# once every group has its copy, so that each stands among its own registers.
+set buffered 0
+foreach pair $local_copies {
+  lassign $pair copy copy_net
+  if { !$local_trees } {
+    set leaf_net [odb::dbNet_create $block "[$copy_net getName]_leaf"]
+    $leaf_net setSigType CLOCK
+    foreach sink [clock_sinks $copy_net] {
+      $sink disconnect
+      $sink connect $leaf_net
+    }
+    lassign [centroid_of [clock_sinks $leaf_net]] leaf_x leaf_y
+    new_cell $local_leaf_master "clock_leaf_[string map {. _} [$copy getName]]" $leaf_x $leaf_y $copy_net $leaf_net
+    incr buffered
+  }
+}
+utl::info FLW 880 "[llength $local_copies] copies of local gates, $buffered of them with a clock buffer."
 detailed_placement
 
 # LEAF TREES

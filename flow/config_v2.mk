@@ -28,8 +28,8 @@ export SPARE_CELLS_REGISTER_PORT = 300
 # CLOCK TREE
 # Each local gate is split into copies of at most LOCAL_GATE_FLOPS registers
 # at their centroids, which stand in their regional gate's tree as its leaf
-# buffers would and drive their registers without a tree of their own
-# (flow/clock_trunk.tcl, LOCAL GATES; runs/r35).
+# buffers would and drive their registers through one clock buffer, with no
+# tree of their own (flow/clock_trunk.tcl, LOCAL GATES; runs/r35 to r37).
 export LOCAL_GATE_FLOPS = 16
 export LOCAL_GATE_FEED = 0
 export LOCAL_GATE_TREES = 0
