@@ -9,6 +9,10 @@ DESIGN := madang_dfe
 # with RELEASE=2.0, the default. The checks, the views and the integration
 # check take the release given.
 RELEASE ?= 2.0
+# Release 2.0 keeps the outline of 1.x, 3052.00 x 1526.00 um, so that it drops
+# into the chip's top in place of 1.2; outline.py would size its own from the
+# netlist (3044.00 x 1522.00 um).
+V1_DIE_HEIGHT := 1526
 ifeq ($(RELEASE),2.0)
 BUILD := $(ROOT)/build/$(DESIGN)_v2
 FLOW_CONFIG ?= $(ROOT)/flow/config_v2.mk
@@ -231,7 +235,7 @@ $(FLOW_WORK)/tech/fill.json: $(PLATFORM_DIR)/fill.json
 $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sha256 $(SRAM_LIBS)
 	@mkdir -p $(RESULTS) $(LOGS) $(REPORTS)
 	$(PYTHON) $(ROOT)/flow/outline.py --netlist $(NETLIST) $(addprefix --lef ,$(LEFS)) \
-		--output $(FLOW_WORK)/outline.mk
+		$(if $(filter 2.0,$(RELEASE)),--die-height $(V1_DIE_HEIGHT)) --output $(FLOW_WORK)/outline.mk
 	$(PNR_FLOW) do-yosys do-1_synth do-floorplan
 	$(PYTHON) $(ROOT)/scripts/check_utilization.py --def $(RESULTS)/2_floorplan.def \
 		$(addprefix --lef ,$(LEFS)) --target 45 | tee $(REPORTS)/2_utilization.rpt

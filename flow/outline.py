@@ -67,6 +67,8 @@ def main():
     parser.add_argument("--utilization", type=float, default=0.45)
     parser.add_argument("--margin", type=float, default=10.0)
     parser.add_argument("--aspect", type=float, default=2.0, help="die width over height")
+    parser.add_argument("--die-height", type=float,
+                        help="a die height in um that stands, as for a release that keeps an earlier outline")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
@@ -81,6 +83,8 @@ def main():
     b = -2 * margin * (a + 1)
     c = 4 * margin * margin - core_area
     die_height = math.ceil((-b + math.sqrt(b * b - 4 * a * c)) / (2 * a))
+    if args.die_height:
+        die_height = args.die_height
     die_width = a * die_height
 
     core = (
