@@ -7,6 +7,7 @@ export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/revision_ties.tcl
 
 # PLACEMENT
 export STROBE_REGION_DEPTH = 40
+export ADC_REGION_SLACK = 10
 # Power recovery (runs/r30_power_record.rst): 1.2's layout spent 11.6 mW in
 # buffers outside the clock tree, most of them the rebuffer cells that
 # timing-driven placement keeps from its trial repairs, made against ideal
@@ -49,7 +50,7 @@ export CLOCK_GATE_CEILING = 1.48
 # The flops that drive an output and clear at reset take their reset from a
 # branch of its own, so that the output follows the reset pin within a
 # period at the slow corner.
-export RESET_BRANCH_FLOPS = u_ch0.u_stream.out_valid* u_ch1.u_stream.out_valid*
+export RESET_BRANCH_FLOPS = u_ch0.u_stream.out_valid* u_ch1.u_stream.out_valid* u_anc.out_valid*
 
 # ROUTING
 # The routed repair also mends slew on the scan_en and test_mode trees, which
