@@ -135,6 +135,10 @@ proc target_region {name pattern box} {
 # STROBE_REGION_DEPTH keeps a strobe register off the region's far corner,
 # which lies just over 100 um from the pins (102 um in one placement).
 set strobe_depth [expr {[info exists ::env(STROBE_REGION_DEPTH)] ? $::env(STROBE_REGION_DEPTH) : 60}]
+# ADC_REGION_SLACK is how far the converter pin registers' box runs past the
+# ends of their pins' span; at 20 um one of them stood 50.1 um from the pins
+# in a layout of release 2.0, against 50 (runs/r38).
+set adc_slack [expr {[info exists ::env(ADC_REGION_SLACK)] ? $::env(ADC_REGION_SLACK) : 20}]
 target_region strobes {^u_clkctl\.(rx_window|cal_pulse)\$} \
   [inward_box [port_box {^radar_}] $strobe_depth 40]
 target_region anc_stage1 {^u_anc\.stage_(data|valid)} \
@@ -143,7 +147,7 @@ target_region anc_stage2 {^u_anc\.out_(data|valid)} \
   [inward_box [port_box {^anc_out_}] 60 20]
 foreach channel {0 1} {
   target_region adc${channel}_pins "^u_ch$channel\\.u_receiver\\.pin_(data|core)" \
-    [inward_box [port_box "^adc${channel}_(data|core)"] 30 20]
+    [inward_box [port_box "^adc${channel}_(data|core)"] 30 $adc_slack]
   target_region out${channel}_registers "^u_ch$channel\\.u_stream\\.out_(data|valid)" \
     [inward_box [port_box "^out${channel}_(data|valid)"] 60 20]
 }
