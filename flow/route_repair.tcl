@@ -21,8 +21,54 @@ repair_routed_timing -hold_margin 0.05 -extract_args [list -ext_model_file $::en
 if { [info exists ::env(ROUTED_TEST_PORT_REPAIR)] && $::env(ROUTED_TEST_PORT_REPAIR) } {
   set held [get_ports {scan_en test_mode}]
   unset_case_analysis $held
-  repair_routed_timing -rounds 1 -skip_hold -extract_args [list -ext_model_file $::env(RCX_RULES)] \
-    -design_args [list -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)]
+  # The repair below reads the scan_en tree's slew some 10% under sign-off's
+  # and left a buf_2 on 450 um at 0.771 ns: every driver of the two trees
+  # whose loads see over 0.55 ns at ss on the slow corner's extraction is
+  # made a buf_6 or inv_6 first, and the round routes it again.
+  extract_parasitics -ext_model_file $::env(SLOW_RCX_RULES)
+  set grown 0
+  set todo [list [get_nets -of_objects $held]]
+  set seen [dict create]
+  while { [llength $todo] > 0 } {
+    set nets [lindex $todo 0]
+    set todo [lrange $todo 1 end]
+    foreach net $nets {
+      set name [get_full_name $net]
+      if { [dict exists $seen $name] } {
+        continue
+      }
+      dict set seen $name 1
+      set worst 0.0
+      set next {}
+      foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+        set cell [get_cells -of_objects $pin]
+        set master [get_property $cell ref_name]
+        if { [regexp {__(buf|inv|clkbuf|clkinv)_\d+$} $master] } {
+          lappend next [get_nets -of_objects [get_pins -of_objects $cell -filter "direction==output"]]
+        }
+      }
+      set drivers [get_pins -quiet -of_objects $net -filter "direction==output"]
+      if { $worst > 0.55 && [llength $drivers] == 1 } {
+        set cell [get_cells -of_objects $drivers]
+        set master [get_property $cell ref_name]
+        if { [regexp {__(buf|inv)_[124]$} $master -> kind] } {
+          replace_cell $cell sky130_fd_sc_hd__${kind}_6
+          incr grown
+        }
+      }
+      if { [llength $next] > 0 } {
+        lappend todo $next
+      }
+    }
+  }
+  utl::info FLW 881 "$grown drivers of the scan_en and test_mode trees made stronger."
+  # Sign-off read a scan_en leaf at 0.771 ns at ss that this round, on the
+  # nominal extraction, had left under its 20% margin. The round extracts
+  # every net exactly (-exact) with the slow corner's rules (SLOW_RCX_RULES),
+  # as sign-off does at ss, and keeps a margin 10 points wider.
+  repair_routed_timing -rounds 1 -skip_hold -extract_args [list -ext_model_file $::env(SLOW_RCX_RULES) -exact] \
+    -design_args [list -slew_margin [expr {$::env(SLEW_MARGIN) + 10}] -cap_margin $::env(CAP_MARGIN)]
   set_case_analysis 0 $held
 }
 
