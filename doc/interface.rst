@@ -101,8 +101,11 @@ without a clock edge, through the synchroniser's asynchronous clear, the
 reset's buffer tree and the clear of the register that drives the output, and
 each of them falls. ``scan_out`` follows the last register of its chain, which
 the reset clears too. The table gives the delay from the fall of the pin in
-functional use, timed on the sign-off extraction of release 1.1 with the
-constraints' 5% derates, input driver and output load (run r24). An output
+functional use, timed on the sign-off extraction of release 2.0 with the
+constraints' 5% derates, input driver and output load (run r38); release
+1.1's and 1.2's figures are in runs r24 and r28. In release 2.0 each output
+that a reset clears falls within a period of its clock at ss_100C_1v60, where
+``rst_core_n`` had reached ``out0_valid`` after 11.388 ns in 1.2. An output
 keeps its value from before the reset at least until the minimum at
 ff_n40C_1v95, and it is low by the maximum at ss_100C_1v60. No other output has
 an asynchronous path from a reset pin.
@@ -117,49 +120,49 @@ an asynchronous path from a reset pin.
      - max at ff_n40C_1v95 (ns)
    * - ``rst_core_n``
      - ``out0_valid``
-     - 11.381
-     - 3.464
-     - 3.834
+     - 6.267
+     - 1.892
+     - 2.094
    * - ``rst_core_n``
      - ``out1_valid``
-     - 9.960
-     - 3.032
-     - 3.354
+     - 6.547
+     - 1.997
+     - 2.210
    * - ``rst_core_n``
      - ``anc_out_valid``
-     - 7.945
-     - 2.413
-     - 2.671
+     - 5.914
+     - 1.776
+     - 1.967
    * - ``rst_core_n``
      - ``scan_out[5:0]``
-     - 9.119
-     - 1.797
-     - 3.069
+     - 9.665
+     - 2.105
+     - 3.290
    * - ``rst_adc0_n``
      - ``scan_out[6]``
-     - 5.462
-     - 1.692
-     - 1.872
+     - 6.823
+     - 2.038
+     - 2.256
    * - ``rst_adc1_n``
      - ``scan_out[7]``
-     - 6.178
-     - 1.821
-     - 2.017
+     - 6.936
+     - 2.045
+     - 2.264
    * - ``rst_reg_n``
      - ``reg_ack``
-     - 5.030
-     - 1.488
-     - 1.648
+     - 4.439
+     - 1.268
+     - 1.404
    * - ``rst_reg_n``
      - ``reg_rdata[31:0]``
-     - 5.629
-     - 1.408
-     - 1.890
+     - 5.021
+     - 1.198
+     - 1.638
    * - ``rst_reg_n``
      - ``scan_out[8]``
-     - 6.654
-     - 1.982
-     - 2.194
+     - 3.339
+     - 1.051
+     - 1.163
 
 Converter input
 ~~~~~~~~~~~~~~~
