@@ -35,13 +35,7 @@ SDC_func ?= $(SDC)
 SDC_shift ?= $(ROOT)/constraints/$(DESIGN)_shift.sdc
 MODES := func shift
 FLOW_WORK ?= $(BUILD)/flow
-# Each layout's floorplan gives the met5 crossings at which the chip feeds
-# it; 2.0's grid lies a little apart from 1.x's, so it has a file of its own.
-ifeq ($(RELEASE),2.0)
-POWER_SOURCES ?= $(ROOT)/signoff/$(DESIGN)_v2.power.toml
-else
 POWER_SOURCES ?= $(ROOT)/signoff/$(DESIGN).power.toml
-endif
 RESULTS := $(FLOW_WORK)/results
 LOGS := $(FLOW_WORK)/logs
 REPORTS := $(FLOW_WORK)/reports

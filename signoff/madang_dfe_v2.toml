@@ -1,4 +1,4 @@
-include = ["signoff/madang_dfe_v2.limits.toml", "signoff/madang_dfe_v2.power.toml"]
+include = ["signoff/madang_dfe_v2.limits.toml", "signoff/madang_dfe.power.toml"]
 design = "$v2/design.json"   # the copy of the sources with the patches of releases 1.1, 1.2 and 2.0 (make v2-source)
 
 [vars]
