@@ -446,7 +446,12 @@ testbench's values follow it. The faults are in the clock tree.
        a buffer of the regional tree near the centroid of its registers, so
        that the gate takes the place of a tree level, and keep only the small
        groups beside the regional gate.
-     - sign-off clocks check (insertion at ss_100C_1v60)
+     - own clock report at ss_100C_1v60 (the limit is not in sign-off's
+       clocks check): 4.282 ns with r34's local trees, 3.483 ns in the
+       release run r38 with the fix as built: each local gate in copies of at
+       most 16 registers, each with one ``clkbuf_16``, standing in the
+       regional tree's last level, and each channel gate in two parts
+       (``doc/floorplan.rst``, Release 2.0; runs r34 to r37)
    * - R2.0-2
      - ``clock_local.tcl`` joins the local gates to the regional gate's output
        after the tree is built, so the tree builder never sees their load. The
@@ -462,9 +467,11 @@ testbench's values follow it. The faults are in the clock tree.
      - Join the local gates through a ``clkbuf_16`` of their own beside the
        regional gate, as the chains are joined, before the balance measures the
        branches.
-     - to be covered by the output slew of each gate in the clock stage's
-       branch report after the local gates join, then the sign-off clocks
-       check
+     - the buffer beside the regional gate went with the feed tree: the
+       copies stand on the regional gate's output among its registers, so
+       the tree builder builds that tree with their load (r35). Covered by
+       sign-off's clocks check (clock-pin slew at tt, 28 of 28 items in
+       r38) and the own clock report's gate figures
    * - R2.0-3
      - ``clock_balance.tcl`` gives a regional gate that feeds local gates no
        room at its clock pin, so the whole early of the channel and stream
@@ -480,7 +487,10 @@ testbench's values follow it. The faults are in the clock tree.
        branch and of its local branches, within ``gate_ceiling``, so that they
        move together. The remainder goes ahead of the tree's top and to the
        local gates, and round 1 corrects the regional branches as well.
-     - sign-off clocks check (skew over gated, ungated and SRAM clock pins)
+     - built as proposed, and a pad ahead of a regional tree's top now stops
+       short of the earliest local copy in that tree and counts as applied
+       to the copies (r35). Own clock report: skew 0.477 ns at ss, 0.171 ns
+       at ff (r38)
    * - R2.0-4
      - The trunk hook moves the registers that an SRAM read port feeds onto
        that port's clock net only when they are on the regional net
@@ -493,5 +503,15 @@ testbench's values follow it. The faults are in the clock tree.
      - low
      - Pad the branch of ``u_load_gate_read_data`` to no earlier than its
        banks' ``clk0`` pins, since a local gate has no ceiling.
-     - sign-off timing check (setup at ss_100C_1v60 from ``dout0`` to
-       ``read_data``)
+     - ``read_data``'s copies stand in their regional tree with the other
+       sinks and the balance pads the bank pins to the registers' mean; the
+       path is covered by sign-off's slack check (setup at ss_100C_1v60, 48
+       of 48 items in r38)
+
+After the review the output FIFO's eight gates, one for each entry, became a
+single gate on push (commit ``cbdecf4``), so a channel has 15 local gates and
+the block 30, over the same 3,514 registers. That gate's enable is the FIFO's
+push, which the reviewer stepped as the entries' load condition; the change
+itself was not reviewed again. The load gate check
+(``tests/load_gates``) judges all 30 gates edge by edge against their groups'
+load conditions on the bench's runs.

@@ -186,6 +186,68 @@ The skew keeps only 0.03 ns against its aim: the ch0 stream registers came
 out at least 0.07 ns earlier after the route-stage pads than in the measurement that
 planned them.
 
+Release 2.0: a second gate level
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 keeps the outline, macros, pins and pin order of 1.x: the outline
+script takes 1.x's die height for it (sized from 2.0's netlist it would have
+been 3044.00 x 1522.00 um, which sign-off's frozen check refused). It puts 30
+local gates below the regional gates (:doc:`specification`,
+Local gates), over 3,514 of the 5,987 gated registers. Each register behind a
+local gate passes two gates, and the plan is derived again for that, as the
+design review's finding R2.0-1 asks. The layout (``flow/config_v2.mk``,
+``flow/clock_trunk.tcl``) builds the tree so:
+
+* Each channel gate keeps the registers and local gates of one half of its
+  region, split by place, and a copy of it at the centroid of the other half
+  takes the rest, with a tap of its own (``u_gate_ch0.u_cell_part1``,
+  ``u_gate_ch1.u_cell_part1``), as the stream and SRAM copies already stand.
+  The tree from one gate over the whole channel had taken the registers
+  behind the local gates 0.4 to 0.7 ns after those behind the stream copy,
+  whose registers stand close together (runs r35, r36).
+* Each local gate is split by place into copies of at most 16 registers.
+  A copy stands at its registers' centroid among the regional gate's other
+  sinks, where a leaf buffer would, and drives its registers through one
+  ``clkbuf_16`` at their centroid. The tree builder counts the time behind
+  each copy as that sink's insertion delay. A copy that drove its 16
+  registers itself reached 275 ps of clock-pin slew at tt; copies of up to
+  160 registers with trees of their own, fed by a tree from a buffer beside
+  the regional gate, put their registers 0.7 ns after the others (r34).
+* The balance after the tree pads a branch only where it is more than
+  0.3 ns ahead of the latest one, and takes no gate past 1.48 ns of
+  estimate, which extracted wires read up to 0.21 ns later. A pad ahead of a
+  regional tree's top stops short of the earliest local copy in that tree.
+
+The sum at ss_100C_1v60 is 1.40 to 1.60 ns to a gate, 0.35 ns through it,
+about 1.0 ns of regional tree to a copy, 0.3 ns through the copy and 0.3 ns
+through its buffer: about 3.35 to 3.5 ns for the latest register. The second
+gate level takes the 0.2 ns that the plan of release 1.x kept under the
+limit, so release 2.0's plan for the insertion is the limit itself, 3.5 ns
+(``scripts/clock_report.py --plan-insertion``). The other plan figures
+stand. Built and extracted (run r38, the release run), the figures at
+ss_100C_1v60 are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - built
+   * - gates ch0, ch1, cal
+     - 1.410, 1.564, 1.531 ns
+   * - gate copies: ch0 and ch1 second halves, ch0 and ch1 streams
+     - 1.446, 1.624, 1.435, 1.553 ns
+   * - registers behind the gates, ungated registers, SRAM clock pins
+     - 3.007 to 3.483, 3.090 to 3.138, 3.103 to 3.336 ns
+   * - insertion, skew
+     - 3.483, 0.477 ns
+   * - local gates and their copies
+     - 30 gates in 224 copies, each with a ``clkbuf_16``
+
+The insertion keeps 0.017 ns against the limit, where release 1.x kept
+0.34 ns, and layouts of the same scripts with small changes came out
+between 3.44 and 3.80 ns (r35 to r37): a change to the layout is to be
+checked against this limit first.
+
 Fast corner
 ~~~~~~~~~~~
 

@@ -714,6 +714,285 @@ placed. Release 1.2 used 31 spare cells in seven groups. The spares left:
 Every group keeps its ``dfrtp_1`` and ``dlclkp_1``. The places of the groups
 are in the table of release 1.1 above.
 
+Release 2.0
+-----------
+
+Release 2.0 is a new layout of the same function, built from a copy of the
+sources with the patches of 1.1, 1.2 and ``eco/2.0/``: 30 local clock gates
+below the regional gates (:doc:`specification`, Local gates), and
+``REVISION`` at 0x20 (:doc:`interface`, Revision code). It drops into the
+chip's top in place of 1.2.
+
+What changed for the chip
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Nothing at the pins. The outline (3052.00 x 1526.00 um), the macros' places,
+the ports, the pins and the pin order are those of 1.x: sign-off's frozen
+check holds ``ports``, ``pins``, ``pin_order`` and ``outline`` against
+release 1.0's routed DEF (``signoff/madang_dfe_v2.toml``). The port budgets,
+the supply pins and the met5 crossings at which the chip feeds the grid are
+as before (``signoff/madang_dfe.power.toml``, which 2.0's floorplan writes
+again byte for byte). The register map changes only in the
+code that ``REVISION`` reads. The views of 2.0 are in
+``build/madang_dfe_v2/handoff/`` after ``make handoff``.
+
+Figures that moved
+~~~~~~~~~~~~~~~~~~
+
+The figures of release 2.0 come from the release run r38
+(``runs/r38_release.rst``) and ``make handoff integration`` on its layout.
+Those that moved from release 1.2 (r28):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.2
+     - 2.0
+   * - block setup at ss, hold at ff (sign-off)
+     - +0.493, +0.143 ns
+     - +0.802, +0.121 ns
+   * - top setup and hold, func (ss, ff)
+     - +1.427, +0.129 ns
+     - +1.642, +0.133 ns
+   * - top setup, shift (ss)
+     - +8.904 ns
+     - +8.800 ns
+   * - ``out0_ready`` and ``out1_ready`` setup at ss
+     - +2.164, +2.813 ns
+     - +3.082, +3.042 ns
+   * - ``clk_core`` insertion and skew at ss
+     - 3.160, 0.425 ns
+     - 3.483, 0.477 ns
+   * - ``clk_core`` insertion and skew at ff
+     - 1.187, 0.159 ns
+     - 1.278, 0.171 ns
+   * - ``rst_core_n`` to ``out0_valid``, ``out1_valid``, ``anc_out_valid``
+       at ss
+     - 11.388, 9.960 (1.1), 7.945 (1.1) ns
+     - 6.267, 6.547, 5.914 ns
+   * - power at tt_025C_1v80 on the workload
+     - 151.77 mW
+     - 141.54 mW
+
+The clock at the block's registers comes 0.3 ns later at ss than in 1.2, and
+the port budgets follow the tree, so the top's timing at the pins moved by
+the amounts above; every path passes at both corners of both modes. The
+output flops that a reset clears now take their reset from a branch of their
+own (``flow/reset_branch.tcl``), so each output falls within a period of its
+clock at ss (:doc:`interface`, Resets, now gives 2.0's delays).
+
+Power
+~~~~~
+
+Sign-off's ``power_mw`` at tt_025C_1v80 on the workload (the bench's
+``test=workload``, 129.0 us), by cell group, summed from sign-off's
+``power/instances.tsv`` by ``scripts/power_record.py``: release 1.2 from r28
+(record r30), release 2.0 from the release run r38.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - 1.2, mW
+     - 2.0, mW
+     - change
+   * - flip-flops with scan
+     - 22.72
+     - 15.49
+     - -7.23
+   * - other flip-flops and latches
+     - 0.10
+     - 0.10
+     - 0
+   * - clock tree
+     - 12.42
+     - 10.94
+     - -1.48
+   * - buffers and inverters outside the tree
+     - 11.59
+     - 9.77
+     - -1.82
+   * - other logic
+     - 9.48
+     - 9.84
+     - +0.36
+   * - SRAM macros (12 mW each assumed, and the banks' Liberty power)
+     - 95.45
+     - 95.44
+     - 0
+   * - all
+     - 151.77
+     - 141.58
+     - -10.19
+
+The goal of 138.0 mW is missed (``signoff/pending``). The flops that still
+see every edge are the equalizers' multiply-accumulate units, which load every
+cycle, and the register port, the ancillary bus and the receivers' read sides
+on the ungated trunk. For the chip's supply plan the block draws 10.2 mW less
+than 1.2.
+
+Revision code
+~~~~~~~~~~~~~
+
+Each bit of the code is a ``conb_1`` tie cell of its own inside a wrapper
+that synthesis and repair keep (``u_regs.u_revision_bitN.u_cell``), with one
+of its two outputs wired to the read path and the other left on a net of its
+own. A later metal-only release sets a bit by moving that input to the
+tie's other output. From the release layout (r38):
+
+.. list-table::
+   :header-rows: 1
+
+   * - bit
+     - tie cell
+     - place (um)
+     - output used
+     - gate input it drives
+     - 0x20
+   * - 0
+     - ``u_regs.u_revision_bit0.u_cell``
+     - 1462.80, 971.04
+     - ``LO``
+     - ``_34150_/A2``
+     - 0
+   * - 1
+     - ``u_regs.u_revision_bit1.u_cell``
+     - 1467.86, 976.48
+     - ``LO``
+     - ``_34206_/A2``
+     - 0
+   * - 2
+     - ``u_regs.u_revision_bit2.u_cell``
+     - 1416.34, 957.44
+     - ``LO``
+     - ``_34293_/B2``
+     - 0
+   * - 3
+     - ``u_regs.u_revision_bit3.u_cell``
+     - 1466.48, 960.16
+     - ``LO``
+     - ``_34330_/B1``
+     - 0
+   * - 4
+     - ``u_regs.u_revision_bit4.u_cell``
+     - 1460.50, 960.16
+     - ``LO``
+     - ``_34367_/A2``
+     - 0
+   * - 5
+     - ``u_regs.u_revision_bit5.u_cell``
+     - 1442.56, 976.48
+     - ``HI``
+     - ``_34422_/A2``
+     - 1
+   * - 6
+     - ``u_regs.u_revision_bit6.u_cell``
+     - 1424.16, 960.16
+     - ``LO``
+     - ``_34478_/B2``
+     - 0
+   * - 7
+     - ``u_regs.u_revision_bit7.u_cell``
+     - 1470.16, 965.60
+     - ``LO``
+     - ``_34514_/A2``
+     - 0
+
+Spare cells
+~~~~~~~~~~~
+
+25 groups of spare cells wait for metal-only fixes, each as in 1.1: a
+``conb_1`` tie, two ``nand2_2``, two ``nor2_2``, two ``inv_2``, a
+``mux2_2``, two ``buf_4``, a ``dfrtp_1`` and a ``dlclkp_1``, with inputs tied
+low and outputs open, named ``spare_G_KIND_M``. The flow places one group for
+each 1,500 logic cells of a 200 um bin and one more for each 300 cells of the
+register port there (``flow/spares.tcl``), so five groups stand within 200 um
+of the register port's centroid and seven within 300 um, where 1.1 had two and
+four. From ``reports/3_spares.rpt`` of the release run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - x (um)
+     - y (um)
+   * - ``spare_0``
+     - 1462.4
+     - 902.0
+   * - ``spare_1``
+     - 1502.4
+     - 902.0
+   * - ``spare_2``
+     - 1542.4
+     - 902.0
+   * - ``spare_3``
+     - 1647.0
+     - 889.9
+   * - ``spare_4``
+     - 1319.7
+     - 907.5
+   * - ``spare_5``
+     - 1335.0
+     - 1052.8
+   * - ``spare_6``
+     - 1494.9
+     - 1096.9
+   * - ``spare_7``
+     - 1701.6
+     - 1130.8
+   * - ``spare_8``
+     - 1740.0
+     - 498.2
+   * - ``spare_9``
+     - 1479.3
+     - 692.9
+   * - ``spare_10``
+     - 1519.3
+     - 692.9
+   * - ``spare_11``
+     - 1713.7
+     - 1272.2
+   * - ``spare_12``
+     - 1689.7
+     - 705.6
+   * - ``spare_13``
+     - 1338.0
+     - 718.1
+   * - ``spare_14``
+     - 1496.2
+     - 540.7
+   * - ``spare_15``
+     - 2916.1
+     - 911.8
+   * - ``spare_16``
+     - 1869.5
+     - 490.9
+   * - ``spare_17``
+     - 1871.5
+     - 343.4
+   * - ``spare_18``
+     - 2444.8
+     - 920.4
+   * - ``spare_19``
+     - 2284.9
+     - 914.1
+   * - ``spare_20``
+     - 2324.9
+     - 914.1
+   * - ``spare_21``
+     - 2309.8
+     - 1024.5
+   * - ``spare_22``
+     - 2446.7
+     - 537.9
+   * - ``spare_23``
+     - 2311.2
+     - 652.8
+   * - ``spare_24``
+     - 2311.1
+     - 530.4
+
 Open items
 ----------
 
@@ -726,9 +1005,15 @@ Open items
   assumed 12 mW each, so the IR figures are estimates. No port arc runs
   through an SRAM, but the block's internal timing does, and it was signed off
   on the typical view with a 10% derate.
-* The gate window at ff_n40C_1v95 stays open (0.503 to 0.625 ns against 1.2 to
-  1.8 ns, :doc:`floorplan`). It is the block's own and changes nothing at the
-  pins.
+* The gate window at ff_n40C_1v95 stays open (0.517 to 0.617 ns in 2.0,
+  0.503 to 0.625 ns in 1.x, against 1.2 to 1.8 ns, :doc:`floorplan`). It is
+  the block's own and changes nothing at the pins.
+* Release 2.0 misses its power goal: 141.54 mW against 138.0 mW at
+  tt_025C_1v80 on the workload. For the chip's supply plan it draws 10.2 mW
+  less than 1.2.
+* Release 2.0's ``clk_core`` insertion keeps 17 ps against its 3.5 ns limit at
+  ss (3.483 ns); the port budgets follow the tree, and the top's timing above
+  is taken with it.
 * The SDC views source the sign-off helper for their port budgets
   (``/opt/signoff/sdc.tcl``), which the chip must have or replace.
 * The reset budget is ours, not the specification's (see Resets).

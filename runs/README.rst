@@ -593,3 +593,73 @@ record beside each row gives the paths, the diagnosis and what followed.
      -
      - 151.8 mW (84.0 SRAM adder, 11.45 banks, 56.3 cells); 9.84 mW of local-gate saving, 5.39 in the half-bands
      - ``r30_power_record.rst``
+   * - r31
+     - between ``a5284c0`` and ``cbdecf4`` (44 local gates, 1.x layout settings), not committed as such
+     - GDS; power and own clock report
+     -
+     -
+     -
+     -
+     -
+     - 139.56 mW; insertion 3.644 ns at ss (missed)
+     - ``r31_v2_first_layout.rst``
+   * - r32
+     - ``9fc2cab``
+     - GDS; its reports were lost with the machine
+     -
+     -
+     -
+     -
+     -
+     - not kept
+     - ``r32_v2_split_local_gates.rst``
+   * - r33
+     - ``9e3667e``
+     - global route, stopped by the stock power recovery (STA-0103)
+     -
+     -
+     -
+     - 579 tracks over the adjusted capacity, none short
+     -
+     - 3.568 m of global route
+     - ``r33_v2_layout_recovery.rst``
+   * - r34
+     - ``9e3667e`` plus a recovery hook
+     - GDS; power and own clock report
+     - +0.51 (global route)
+     -
+     - +0.15 (global route)
+     - none short
+     -
+     - 46,290 cells; 139.76 mW; insertion 4.282 ns at ss (missed)
+     - ``r34_local_gate_depth.rst``
+   * - r35
+     - ``9e3667e`` with the working tree's clock scripts, nine layouts in folders of their own
+     - clock tree, some to GDS
+     -
+     -
+     -
+     -
+     -
+     - latest sink 3.690 to 5.582 ns at ss
+     - ``r35_local_gate_structures.rst``
+   * - r36
+     - working tree, then ``39d70f0``
+     - GDS; power and own clock report
+     -
+     -
+     -
+     -
+     -
+     - 141.49 mW; insertion 3.482 ns at ss
+     - ``r36_regional_gate_parts.rst``
+   * - r37
+     - ``39d70f0`` to ``4123ab6``
+     - GDS; sign-off slack, electrical, clocks, power
+     - +0.672 (sign-off, h16a)
+     - 0.000
+     - +0.109 (sign-off, h16a)
+     - none short
+     -
+     - 141.58 mW; insertion 3.439 ns, skew 0.454 ns at ss
+     - ``r37_release_candidate_layout.rst``
