@@ -663,3 +663,13 @@ record beside each row gives the paths, the diagnosis and what followed.
      -
      - 141.58 mW; insertion 3.439 ns, skew 0.454 ns at ss
      - ``r37_release_candidate_layout.rst``
+   * - r38
+     - ``ed3e8fc``, release 2.0: ``make signoff`` on a clean clone, then ``make handoff integration``
+     - whole sign-off of ``madang_dfe_v2`` (OPEN on the four ``tool:`` rows and the power goal), own checks
+     - +0.802 (sign-off)
+     - 0.000
+     - +0.121 (sign-off)
+     - none short
+     - 0 (sign-off drc)
+     - 37,869 synthesized, 47,113 placed without fill; 141.54 mW; insertion 3.483 ns, skew 0.477 ns at ss
+     - ``r38_release.rst``

@@ -44,3 +44,18 @@ madang_dfe_eco2,setup_slack_ns,0.49263
 madang_dfe_eco2,synth_cells,39268
 madang_dfe_eco2,timed_endpoints,32854
 madang_dfe_eco2,wire_length_um,3.06079e+06
+madang_dfe_v2,bench_cycles_per_sample,4.5
+madang_dfe_v2,bench_equalizer_cycles,4
+madang_dfe_v2,cell_area_um2,511456
+madang_dfe_v2,core_area_um2,4.5604e+06
+madang_dfe_v2,die_area_um2,4.65735e+06
+madang_dfe_v2,excepted_endpoints,520
+madang_dfe_v2,exceptions,28
+madang_dfe_v2,hold_slack_ns,0.121459
+madang_dfe_v2,max_delays_ns,11.111
+madang_dfe_v2,period_ns,11.111
+madang_dfe_v2,power_mw,141.543
+madang_dfe_v2,setup_slack_ns,0.801768
+madang_dfe_v2,synth_cells,37869
+madang_dfe_v2,timed_endpoints,33304
+madang_dfe_v2,wire_length_um,2.6963e+06
