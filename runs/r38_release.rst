@@ -84,6 +84,27 @@ holds the run's figures.
      - 99.8%, 98.2%; 30/30, 16/20 (101 and 112 survive, proved
        equivalent; 104 set aside and caught by the load gate check)
 
+Own checks and hand-off
+-----------------------
+
+The own checks of ``make signoff`` all passed: gating share (86.0% of 6,963
+``clk_core`` flops behind the gates, 3,514 behind the 30 local gates), the
+clock report at both corners (0 missed; the gate window at ff open as
+listed), the checks' own cases, scan shift (9 chains, 7,292 flops, 1,222
+shift cycles), four-state on RTL and on the routed netlist, supply, IR drop
+(7.905 mV VGND, 6.931 mV VPWR against 54 mV), the bench's reset runs with
+the extraction's delays at ss and ff, the reset delays (``rst_core_n`` to
+``out0_valid`` 6.267 ns at ss, each output within a period of its clock) and
+the floorplan check.
+
+Then ``make handoff integration`` in the same clone, brought forward to
+``142ee94`` (documents only since ``ed3e8fc``; the layout was not built
+again): 13 views read back, and the integration check passed at both corners
+of both modes: func setup +1.642 ns (ss), hold +0.133 ns (ff), shift setup
++8.800 ns (ss), ``out0_ready`` +3.082 ns and ``out1_ready`` +3.042 ns at ss,
+every reset-to-output delay within 0.05 ns of the interface's table, and the
+chip's straps feed both rails with 7.905 and 6.931 mV of drop.
+
 What failed on the way
 ----------------------
 
