@@ -126,4 +126,5 @@ Two earlier clean-clone runs of ``make signoff`` were stopped:
   floorplan now writes byte for byte).
 
 CI (``.ci/run`` with an empty HOME) passed on ``886acd5`` in 18 min 46 s,
-beside that run.
+beside that run, and on ``a0ca4d4``, the commit that records this run, in
+17 min 0 s.
