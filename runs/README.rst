@@ -673,3 +673,13 @@ record beside each row gives the paths, the diagnosis and what followed.
      - 0 (sign-off drc)
      - 37,869 synthesized, 47,113 placed without fill; 141.54 mW; insertion 3.483 ns, skew 0.477 ns at ss
      - ``r38_release.rst``
+   * - r39
+     - ``a0ca4d4``, release 1.2 again: ``make signoff-1.2`` on a clean clone (50 min 3 s)
+     - whole sign-off of ``madang_dfe_eco2`` (OPEN on the four ``tool:`` rows), own checks
+     - +0.493 (sign-off)
+     - 0.000
+     - +0.143 (sign-off)
+     - none
+     - 0 (sign-off drc)
+     - as r28: the record check found all 17 figures equal
+     - ``r39_release_12_again.rst``
