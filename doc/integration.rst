@@ -211,9 +211,12 @@ take effect. Any reset may be asserted at any time, in any order.
    * - ``rst_adc0_n``, ``rst_adc1_n``
      - ``clk_adc0``, ``clk_adc1``
      - the channel's pin registers and FIFO write side, and the channel's set
-       marks (``PHASE_LOST`` is set). The write side needs a few edges of its
-       converter clock to clear its pointer, so that clock must keep running
-       through and after the reset, or the channel admits nothing.
+       marks (``PHASE_LOST`` is set). A reset that comes before the converter's
+       clock has taken its domain out of the previous reset changes nothing.
+       The write side needs a few edges of its converter clock to clear its
+       pointer, so that clock must keep running through and after the reset,
+       or the channel admits nothing. A converter clock may stop only while
+       its ``rst_adcN_n`` is asserted.
    * - ``rst_reg_n``
      - ``clk_reg``
      - the register front end, with ``reg_ack`` low. An access that the core
@@ -235,11 +238,11 @@ A reset pin's fall reaches some outputs without a clock edge. The pin clears
 its synchroniser at once, and the synchroniser clears the registers that drive
 ``out0_valid``, ``out1_valid``, ``anc_out_valid``, ``reg_ack``, ``reg_rdata``
 and ``scan_out``. :doc:`interface` (Resets) gives the delay for each reset pin
-and output group at both corners. The longest, ``rst_core_n`` to
-``out0_valid`` at ss_100C_1v60, is more than one ``clk_core`` period, so a chip
-register can still take ``out0_valid`` high at up to two ``clk_core`` edges
-after the fall. Logic that samples these outputs during a reset must ignore
-them for that long.
+and output group at both corners. Each output falls within one period of its
+clock at ss_100C_1v60, so a chip register can take an output's value from
+before the fall at the first edge of its clock after the fall and never at a
+later one. Logic that samples these outputs during a reset must ignore that
+edge.
 
 In release 1.0 the same path took 9.987 ns (r15). The ECO's pattern count
 registers of channel 0 share the reset branch of ``u_ch0.u_stream.out_valid``,

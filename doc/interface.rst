@@ -334,7 +334,7 @@ is written. Reset values apply at ``rst_core_n``.
    * - 0x05
      - ``REVISION``
      - RO
-     - [7:4] major, [3:0] minor release: 0x20 in release 2.0, 0x12 in release 1.2 (no reset value;
+     - [7:4] major, [3:0] minor release: 0x21 in release 2.1 (no reset value;
        see Revision code)
    * - 0x08 .. 0x0B
      - ``GAIN``
@@ -363,27 +363,27 @@ is written. Reset values apply at ``rst_core_n``.
    * - 0x18 + 0x10 N
      - ``CH_STATUS``
      - RO, W1C
-     - [0] ``OVERFLOW``, [1] ``PHASE_LOST``, [2] ``CORE_MISMATCH``, [8] ``RUNNING`` (RO, admitting)
+     - [0] ``OVERFLOW`` (0), [1] ``PHASE_LOST`` (0), [2] ``CORE_MISMATCH`` (0), [8] ``RUNNING`` (RO, admitting, 0)
    * - 0x19 + 0x10 N
      - ``DROP_COUNT``
      - RO, write clears
-     - [15:0] dropped output samples, stops at 65535
+     - [15:0] dropped output samples, stops at 65535 (0)
    * - 0x1A + 0x10 N
      - ``FIRST_CYCLE``
      - RO
-     - ``CYCLE`` at the first sample of the latest run
+     - ``CYCLE`` at the first sample of the latest run (0)
    * - 0x1B + 0x10 N
      - ``CAPTURE_COUNT``
      - RO
-     - [9:0] words in the capture buffer
+     - [9:0] words in the capture buffer (0)
    * - 0x1C + 0x10 N, 0x1E + 0x10 N
      - ``SUM``
      - RO
-     - MAV sum of core 0, core 1
+     - MAV sum of core 0, core 1 (0)
    * - 0x1D + 0x10 N, 0x1F + 0x10 N
      - ``COUNT``
      - RO
-     - [15:0] samples of core 0, core 1
+     - [15:0] samples of core 0, core 1 (0)
    * - 0x30
      - ``MEM_ADDR``
      - RW
@@ -395,7 +395,7 @@ is written. Reset values apply at ``rst_core_n``.
    * - 0x32
      - ``CYCLE``
      - RO
-     - free-running ``clk_core`` cycle count
+     - free-running ``clk_core`` cycle count (0)
 
 ``N`` is the channel, 0 or 1, so channel 1's registers start at 0x20.
 
@@ -403,8 +403,8 @@ Revision code
 ~~~~~~~~~~~~~
 
 From release 1.2, ``REVISION`` (0x05) gives the release as an 8-bit code,
-``[7:4]`` the major and ``[3:0]`` the minor number: 0x12 in release 1.2 and
-0x20 in release 2.0. Bits 31:8 read 0. The code is not a register and has no
+``[7:4]`` the major and ``[3:0]`` the minor number: 0x21 in release 2.1, 0x20
+in release 2.0 and 0x12 in release 1.2. Bits 31:8 read 0. The code is not a register and has no
 reset value of its own. No reset changes it, and writes to 0x05 are ignored
 like writes to an unlisted address. Releases 1.0 and 1.1 have no
 ``REVISION`` and read 0 at 0x05, as at every unlisted address. A read that a
@@ -465,7 +465,8 @@ A bank word belongs to set ``{bank, word[7:2]}`` with ``TAPS = 4`` and to set
      - performed in a cycle free of capture writes; it returns the word as it
        is in that cycle
    * - register write to a word of the active set
-     - dropped, ``WRITE_DROPPED`` set, ``MEM_ADDR`` advances
+     - dropped, ``WRITE_DROPPED`` set, the set's mark cleared, ``MEM_ADDR``
+       advances
    * - register write to any other set
      - performed; that set's mark is cleared one cycle before the write
    * - ``SET_REQUEST`` names a set without a complete mark
@@ -474,14 +475,20 @@ A bank word belongs to set ``{bank, word[7:2]}`` with ``TAPS = 4`` and to set
    * - ``MARK_SET`` and a write to the same set in one cycle
      - the write wins, and the set is left unmarked
    * - LMS write to the active set (firmware made the target active)
-     - dropped, ``LMS_COLLISION`` set, the set is not marked
+     - dropped and ``LMS_COLLISION`` set. The training still ends with
+       ``LMS_DONE``, the active set's mark is cleared and neither target is
+       marked.
    * - rise of ``radar_cal_pulse`` during training
      - training stops, ``LMS_ABORTED`` is set, nothing is marked; the new
        capture starts at once
    * - ``LMS_START`` while training
      - ignored
+   * - ``LMS_START`` with ``LMS_CH0`` and ``LMS_CH1`` both 0
+     - ``LMS_DONE`` set, and nothing is written or marked
    * - converter reset of channel ``N``
-     - all of channel ``N``'s marks cleared, ``PHASE_LOST`` set
+     - all of channel ``N``'s marks cleared, ``PHASE_LOST`` set. A reset that
+       comes before the converter's clock has taken its domain out of the
+       previous reset changes nothing.
 
 Port 1 of each bank is read only by its equalizer. Port 1 of the capture buffers
 and the replica is unused, with its select held inactive.

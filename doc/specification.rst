@@ -77,7 +77,8 @@ flag takes the value of the registered ``radar_rx_window`` and the pulse flag
 the value of the registered ``radar_cal_pulse``, and both hold for the group of
 four samples that it starts. A sample is admitted when either flag is set, so
 every admitted run is a whole number of groups of four, starting at count 0. The
-first admitted sample after a non-admitted one starts a run. The core cycle
+first admitted sample after a non-admitted one starts a run. A FIFO restart ends
+a run, so the first admitted sample after it starts a new one. The core cycle
 counter (``CYCLE``) is copied into ``FIRST_CYCLE`` when a run starts.
 
 Every filter history in the channel is zero at the start of a run, so the
@@ -205,6 +206,9 @@ and the request waits for a later run.
 * A reset of a channel's converter clears all of that channel's marks and sets
   ``PHASE_LOST``, since the restarted sample count may stand two samples away
   from the grid on which the sets were trained. Firmware retrains or reloads.
+  A reset that comes before the converter's clock has taken its domain out of
+  the previous reset changes nothing, because no sample grid exists yet. A
+  training that is running at the reset still marks its targets when it ends.
 
 Output
 ~~~~~~
@@ -216,7 +220,8 @@ side. The quantizer may hold ready low for at most 32 cycles in total from a ris
 of ``outN_valid`` to its next fall. At a 4.5-cycle mean arrival this needs at
 most nine places, which the FIFO and the output register give. A sample that
 finds no place is dropped (the newest), ``OVERFLOW`` is set and ``DROP_COUNT``
-counts it.
+counts it. A sample that arrives while all nine places are held is dropped,
+also at the edge at which a transfer frees one.
 
 Test pattern
 ~~~~~~~~~~~~
@@ -298,14 +303,22 @@ part 24 bits with the value ``W / 2**22``.
 
 With both channels enabled, channel 0 trains and is written back, then channel
 1. Both target sets are marked complete only when both have been written from
-the same capture. A rise of ``radar_cal_pulse`` aborts training at once, sets
-``LMS_ABORTED``, and marks nothing. An abort, by the pulse or by ``LMS_ABORT``,
+the same capture. Firmware must not write the set named by an enabled
+channel's ``LMS_SET`` while ``LMS_BUSY`` is set. A rise of ``radar_cal_pulse``
+aborts training at once, sets ``LMS_ABORTED``, and marks nothing. An abort, by the pulse or by ``LMS_ABORT``,
 does not withdraw a bank request that the LMS has already raised. The LMS holds
 it until done, so the word is read or written (a written word clears its set's
 mark like any write), and ``LMS_BUSY`` falls only after that. With ``LMS_AUTO``
 set, training starts when a capture ends. One pass of 512 samples takes about 16
 cycles a sample, 8,200 cycles or 91 us, so ``PASSES`` passes for two channels
 need ``PASSES * 182 us`` between pulses.
+
+Each capture starts at its channel's first pulse group, and the two channels'
+groups can lie one output sample apart (:doc:`interface`, Radar strobes), while
+both channels train against the one replica. Firmware finds each capture's
+offset against the replica and, where the two differ, trains the channels one
+at a time, each against the replica shifted to match its capture. Otherwise
+the taps of one channel learn a one-sample delay.
 
 Register port
 -------------
@@ -570,7 +583,9 @@ synchroniser.
      - Channel ``N``'s pin registers and write side stop. The read side sees the
        reset through a ``clk_core`` synchroniser, stops reading, and restarts
        the FIFO as below. The core logic is never cleared asynchronously by it.
-       Channel ``N``'s set marks are cleared and ``PHASE_LOST`` is set.
+       Channel ``N``'s set marks are cleared and ``PHASE_LOST`` is set. A reset
+       that comes before the converter's clock has taken its domain out of the
+       previous reset changes nothing.
    * - ``rst_reg_n``
      - The front end returns to idle with ``reg_ack`` low. An access that the
        core had started completes once.
