@@ -12,10 +12,10 @@ else
 SYNTH_DIR := $(abspath build/madang_dfe/synth_taps$(TAPS))
 endif
 
-# Releases 2.0 and 2.1 synthesize their patched copies of the sources in their own build folders, and the
+# Releases from 2.0 on synthesize their patched copies of the sources in their own build folders, and the
 # equivalence proof reads that copy's files once it exists.
-NEW_BUILD := $(if $(filter 2.0,$(RELEASE)),build/madang_dfe_v2,build/madang_dfe_v2_1)
-ifneq ($(filter 2.0 2.1,$(RELEASE)),)
+NEW_BUILD := build/madang_dfe_v$(subst .,_,$(patsubst %.0,%,$(RELEASE)))
+ifneq ($(filter 2.0 2.1 2.2,$(RELEASE)),)
 SYNTH_DIR := $(abspath $(NEW_BUILD)/synth)
 SYNTH_DESIGN := $(abspath $(NEW_BUILD)/design.json)
 SYNTH_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(SYNTH_DESIGN))
@@ -35,7 +35,7 @@ $(SYNTH_DIR)/lib/%.lib: $(SRAM_KIT)/lib/%_TT_1p8V_25C.lib
 	sed '/max_transition *: *0\.04 *;/d' $< > $@
 
 # NETLIST
-ifneq ($(filter 2.0 2.1,$(RELEASE)),)
+ifneq ($(filter 2.0 2.1 2.2,$(RELEASE)),)
 $(SYNTH_DIR)/$(SYNTH_TOP).v: $(SYNTH_DESIGN) $(SYNTH_SDC) tools/synth.tcl $(SYNTH_LIBS)
 else
 $(SYNTH_DIR)/$(SYNTH_TOP).v: design.json $(SYNTH_RTL) $(SYNTH_SDC) tools/synth.tcl $(SYNTH_LIBS)
