@@ -5,12 +5,16 @@ DESIGN := madang_dfe
 # Release 1.0 is the first layout, 1.1 its routed database changed by an ECO,
 # 1.2 1.1's changed in metal and via layers alone, and 2.0 a new layout from
 # a copy of the sources with the patches of 1.1, 1.2 and eco/2.0. Release 2.1
-# is a new layout of 2.0's sources with eco/2.1 on top and a new clock tree.
+# is a new layout of 2.0's sources with eco/2.1 on top and a new clock tree,
+# and 2.2 a new layout of 2.1's sources with eco/2.2 on top and 2.1's tree.
 # The flow's stages below build 1.0 in build/madang_dfe, 2.0 in
-# build/madang_dfe_v2 or 2.1, the default, in build/madang_dfe_v2_1. The
-# checks, the views and the integration check take the release given.
-RELEASE ?= 2.1
-NEW_LAYOUTS := 2.0 2.1
+# build/madang_dfe_v2, 2.1 in build/madang_dfe_v2_1 or 2.2, the default, in
+# build/madang_dfe_v2_2. The checks, the views and the integration check take
+# the release given.
+RELEASE ?= 2.2
+NEW_LAYOUTS := 2.0 2.1 2.2
+# Releases from 2.1 on take 2.1's clock tree and its stage budgets.
+TREE_RELEASES := 2.1 2.2
 # Release 2.0 keeps the outline of 1.x, 3052.00 x 1526.00 um, so that it drops
 # into the chip's top in place of 1.2; outline.py would size its own from the
 # netlist (3044.00 x 1522.00 um).
@@ -21,6 +25,9 @@ FLOW_CONFIG ?= $(ROOT)/flow/config_v2.mk
 else ifeq ($(RELEASE),2.1)
 BUILD := $(ROOT)/build/$(DESIGN)_v2_1
 FLOW_CONFIG ?= $(ROOT)/flow/config_v2_1.mk
+else ifeq ($(RELEASE),2.2)
+BUILD := $(ROOT)/build/$(DESIGN)_v2_2
+FLOW_CONFIG ?= $(ROOT)/flow/config_v2_2.mk
 else
 BUILD := $(ROOT)/build/$(DESIGN)
 FLOW_CONFIG ?= $(ROOT)/flow/config.mk
@@ -104,6 +111,12 @@ V21_BUILD := $(ROOT)/build/$(V21)
 V21_SOURCE := $(V21_BUILD)/source
 V21_PATCHES := $(sort $(wildcard $(ROOT)/eco/2.1/*.patch))
 
+# Release 2.2 takes 2.1's sources with the patches of eco/2.2 on top.
+V22 := $(DESIGN)_v2_2
+V22_BUILD := $(ROOT)/build/$(V22)
+V22_SOURCE := $(V22_BUILD)/source
+V22_PATCHES := $(sort $(wildcard $(ROOT)/eco/2.2/*.patch))
+
 ifeq ($(RELEASE),1.0)
 CHECK_NAME := $(DESIGN)
 CHECK_BUILD := $(BUILD)
@@ -154,13 +167,24 @@ CHECK_REPORTS := $(REPORTS)
 CHECK_CHAINS := $(REPORTS)/3_scan_chains.rpt
 CHECK_PNR_FLOW = $(PNR_FLOW)
 CHECK_LAYOUT := gds image
+else ifeq ($(RELEASE),2.2)
+CHECK_NAME := $(V22)
+CHECK_BUILD := $(BUILD)
+CHECK_SOURCE := $(V22_SOURCE)
+CHECK_NETLIST := $(NETLIST)
+CHECK_RESULTS := $(RESULTS)
+CHECK_REPORTS := $(REPORTS)
+CHECK_CHAINS := $(REPORTS)/3_scan_chains.rpt
+CHECK_PNR_FLOW = $(PNR_FLOW)
+CHECK_LAYOUT := gds image
 else
-$(error RELEASE is 1.0, 1.1, 1.2, 2.0 or 2.1)
+$(error RELEASE is 1.0, 1.1, 1.2, 2.0, 2.1 or 2.2)
 endif
-# The copy of the sources that a new layout starts from
-NEW_SOURCE := $(if $(filter 2.0,$(RELEASE)),$(V2_SOURCE),$(V21_SOURCE))
+# The copy of the sources that a new layout starts from, and its target
+NEW_SOURCE := $(if $(filter 2.0,$(RELEASE)),$(V2_SOURCE),$(if $(filter 2.1,$(RELEASE)),$(V21_SOURCE),$(V22_SOURCE)))
+NEW_SOURCE_TARGET := $(if $(filter 2.0,$(RELEASE)),v2-source,$(if $(filter 2.1,$(RELEASE)),v21-source,v22-source))
 
-.PHONY: signoff-2.0 v21-source v21-function signoff-1.2 power-record power-loads v2-source v2-function supply reset-delay eco-function eco2-function signoff-1.0 signoff-1.1 eco-frozen eco eco-source eco2 eco2-source all synth floorplan place cts grt route final gds image clock-report handoff integration signoff \
+.PHONY: signoff-2.0 signoff-2.1 v22-source v22-function v21-source v21-function signoff-1.2 power-record power-loads v2-source v2-function supply reset-delay eco-function eco2-function signoff-1.0 signoff-1.1 eco-frozen eco eco-source eco2 eco2-source all synth floorplan place cts grt route final gds image clock-report handoff integration signoff \
 	early check check-scripts bench mutant-proofs ci model-test clean-flow FORCE
 .DELETE_ON_ERROR:
 
@@ -182,7 +206,7 @@ final: $(RESULTS)/final.def $(REPORTS)/6_timing.rpt
 
 gds: $(RESULTS)/final.gds
 
-image: $(REPORTS)/final.png $(if $(filter 2.1,$(RELEASE)),$(REPORTS)/clock_tree.png)
+image: $(REPORTS)/final.png $(if $(filter $(TREE_RELEASES),$(RELEASE)),$(REPORTS)/clock_tree.png)
 
 # STAGE INPUTS
 # A stage reruns when the digest of its inputs changes, never on dates alone.
@@ -270,7 +294,7 @@ clock_report = $(PYTHON) $(ROOT)/scripts/clock_report.py --def $(1) $(addprefix 
 	--liberty $(CELL_LIB_DIR)/sky130_fd_sc_hd__$(CORNER_$(2)).lib \
 	$(addprefix --liberty ,$(filter %_$(2).lib,$(SRAM_LIBS))) --sdc $(SDC_func) \
 	--corner $(CORNER_$(2)) $(if $(filter fast,$(2)),--fast) $(if $(filter 2.0,$(RELEASE)),--plan-insertion 3.5) \
-	$(if $(filter 2.1,$(RELEASE)),--stage-budgets) \
+	$(if $(filter $(TREE_RELEASES),$(RELEASE)),--stage-budgets) \
 	--rc-rules $(RCX_DIR)/rules.openrcx.sky130A.$(RC_$(2)).calibre
 
 # TIMING REPORTS
@@ -585,7 +609,7 @@ endif
 # project's own checks. Release 2.0's frozen check compares its pins and
 # outline with release 1.0's routed DEF, which is built first. Every part runs before a failure is returned. The
 # sign-off command has a line of its own, so that make -n does not start it.
-SIGNOFF_OUT := $(ROOT)/build/signoff/$(if $(filter 2.1,$(RELEASE)),full,full-$(RELEASE))
+SIGNOFF_OUT := $(ROOT)/build/signoff/$(if $(filter 2.2,$(RELEASE)),full,full-$(RELEASE))
 SIGNOFF_FLAGS ?=                        # --record renews runs/signoff.csv
 # The bench's reset runs with the delays of the sign-off extraction, at both
 # corners. Release 1.0's bench takes the reset sampling fix that 1.1 carries.
@@ -622,6 +646,9 @@ signoff-1.2:
 
 signoff-2.0:
 	$(MAKE) --no-print-directory -f $(ROOT)/Makefile signoff RELEASE=2.0
+
+signoff-2.1:
+	$(MAKE) --no-print-directory -f $(ROOT)/Makefile signoff RELEASE=2.1
 
 # SIGN-OFF BEFORE ROUTING
 early: $(RESULTS)/3_place.odb
@@ -693,19 +720,19 @@ mutant-proofs:
 	exit $$status
 
 # CONTINUOUS INTEGRATION
-# Release 2.1's function checks on its patched copy, the local gates against
+# Release 2.2's function checks on its patched copy, the local gates against
 # their load conditions, the proofs of the mutants and pattern faults that no
-# run can catch, then 2.1's flow through placement, the early constraint run
+# run can catch, then 2.2's flow through placement, the early constraint run
 # on the placed DEF and the proof that the placed netlist equals the patched
 # RTL. Earlier releases' checks left CI as each new one came, to keep it near
-# 20 minutes; make signoff-1.0 to signoff-2.0 run them.
+# 20 minutes; make signoff-1.0 to signoff-2.1 run them.
 ci: tools-present model-test check-scripts mutant-proofs
-	$(MAKE) --no-print-directory -f $(ROOT)/Makefile v21-function load-gates RELEASE=2.1
-	$(MAKE) --no-print-directory -f $(ROOT)/Makefile check place RELEASE=2.1
-	cd $(ROOT) && signoff run signoff/$(V21).toml --early $(ROOT)/build/$(V21)/flow/results/3_place.def \
+	$(MAKE) --no-print-directory -f $(ROOT)/Makefile v22-function load-gates RELEASE=2.2
+	$(MAKE) --no-print-directory -f $(ROOT)/Makefile check place RELEASE=2.2
+	cd $(ROOT) && signoff run signoff/$(V22).toml --early $(ROOT)/build/$(V22)/flow/results/3_place.def \
 		--out $(ROOT)/build/signoff/ci-early
-	$(MAKE) --no-print-directory -f $(ROOT)/Makefile equivalence RELEASE=2.1 \
-		EQ_NETLIST=$(ROOT)/build/$(V21)/flow/results/3_place.v EQ_SCAN=1
+	$(MAKE) --no-print-directory -f $(ROOT)/Makefile equivalence RELEASE=2.2 \
+		EQ_NETLIST=$(ROOT)/build/$(V22)/flow/results/3_place.v EQ_SCAN=1
 
 # The ECO's function checks on the patched copy of the sources.
 eco-function: eco-source
@@ -736,6 +763,19 @@ v21-function: v21-source
 	cd $(ROOT) && signoff run signoff/$(V21).toml --only lock,design,bench,coverage,mutants \
 		--out $(ROOT)/build/signoff/ci-v21-function
 
+# Release 2.2's copy of the sources and its function checks.
+v22-source: $(V22_BUILD)/design.json
+
+$(V22_BUILD)/design.json: $(ECO_PATCHES) $(ECO2_PATCHES) $(V2_PATCHES) $(V21_PATCHES) $(V22_PATCHES) \
+		$(addprefix $(ROOT)/,$(ECO_COPIED))
+	$(PYTHON) $(ROOT)/scripts/eco_source.py --out $(V22_SOURCE) --design $@ $(ECO_PATCHES) $(ECO2_PATCHES) \
+		$(V2_PATCHES) $(V21_PATCHES) $(V22_PATCHES)
+
+v22-function: v22-source
+	cd $(V22_SOURCE) && $(PYTHON) model/test_model.py
+	cd $(ROOT) && signoff run signoff/$(V22).toml --only lock,design,bench,coverage,mutants \
+		--out $(ROOT)/build/signoff/ci-v22-function
+
 # Release 1.2's function checks on its copy of the sources.
 eco2-function: eco2-source
 	cd $(ECO2_SOURCE) && $(PYTHON) model/test_model.py
@@ -749,12 +789,12 @@ clean-flow:
 	rm -rf $(FLOW_WORK)
 
 # LOAD GATES
-# The local clock gates of release 2.0 or 2.1 judged against their groups'
+# The local clock gates of a new layout judged against their groups'
 # load conditions on the patched copy, and the faulty copies that must fail.
 .PHONY: load-gates load-gates-faults
 
-load-gates: $(if $(filter 2.0,$(RELEASE)),v2-source,v21-source)
+load-gates: $(NEW_SOURCE_TARGET)
 	$(PYTHON) $(ROOT)/scripts/load_gates.py --source $(NEW_SOURCE)
 
-load-gates-faults: $(if $(filter 2.0,$(RELEASE)),v2-source,v21-source)
+load-gates-faults: $(NEW_SOURCE_TARGET)
 	$(PYTHON) $(ROOT)/scripts/load_gates.py --source $(NEW_SOURCE) --faults

@@ -131,14 +131,17 @@ set_false_path -hold -to [get_pins {
     u_regs.u_frontend.u_busy_sync.meta*/D
 }]
 
-# The core reset clears the front end's hold pair at once and is released on clk_reg.
-set_max_delay 11.111 -ignore_clock_latency -to [get_pins u_regs.u_frontend.u_core_reset_hold.*/RESET_B]
-set_false_path -hold -to [get_pins u_regs.u_frontend.u_core_reset_hold.*/RESET_B]
+# The core reset clears the front end's hold pairs at once and is released on clk_reg. Both pairs hold a 0 at
+# the release, the second (u_core_seen_hold, from release 2.2) since the first is then still clear.
+set_max_delay 11.111 -ignore_clock_latency -to [get_pins u_regs.u_frontend.u_core_*_hold.*/RESET_B]
+set_false_path -hold -to [get_pins u_regs.u_frontend.u_core_*_hold.*/RESET_B]
 
 # The held address, write data and write flag are stable from before the request edge that loads them.
 set_max_delay 11.111 -ignore_clock_latency -from [get_cells u_regs.u_frontend.held_*] -to [get_clocks clk_core]
 set_false_path -hold -from [get_cells u_regs.u_frontend.held_*] -to [get_clocks clk_core]
 
-# The held read data is stable from before the done level that the front end waits for.
+# The held read data is stable from before the done level that the front end waits for until the next access,
+# unless a core reset clears it. From release 2.2 that reset also clears reg_ack and reg_rdata at once and holds
+# them clear until the front end has seen it, so a word taken under the clear never reaches the port.
 set_max_delay 11.111 -ignore_clock_latency -from [get_cells u_regs.core_rdata*] -to [get_clocks clk_reg]
 set_false_path -hold -from [get_cells u_regs.core_rdata*] -to [get_clocks clk_reg]

@@ -100,13 +100,16 @@ set_false_path -hold -to [get_pins {
     u_regs.u_frontend.u_busy_sync.meta*/D
 }]
 
-# In shift the front end's hold pair is cleared straight from the rst_core_n pin, which the tester holds
-# still while it shifts. That path keeps its 20 ns port budget against clk_reg and needs no crossing bound.
+# In shift the front end's hold pairs, and from release 2.2 its reg_ack and reg_rdata registers, are cleared
+# straight from the rst_core_n pin, which the tester holds still while it shifts. Those paths keep their 20 ns
+# port budget against clk_reg and need no crossing bound.
 
 # The held address, write data and write flag are stable from before the request edge that loads them.
 set_max_delay 11.111 -ignore_clock_latency -from [get_cells u_regs.u_frontend.held_*] -to [get_clocks clk_core]
 set_false_path -hold -from [get_cells u_regs.u_frontend.held_*] -to [get_clocks clk_core]
 
-# The held read data is stable from before the done level that the front end waits for.
+# The held read data is stable from before the done level that the front end waits for until the next access,
+# unless a core reset clears it. From release 2.2 that reset also clears reg_ack and reg_rdata at once and holds
+# them clear until the front end has seen it, so a word taken under the clear never reaches the port.
 set_max_delay 11.111 -ignore_clock_latency -from [get_cells u_regs.core_rdata*] -to [get_clocks clk_reg]
 set_false_path -hold -from [get_cells u_regs.core_rdata*] -to [get_clocks clk_reg]
