@@ -282,8 +282,10 @@ cycles more.
    * - event
      - outcome
    * - ``rst_core_n`` while a request is outstanding
-     - ``reg_ack`` stays low until the core reset has ended, then rises with
-       ``reg_rdata`` 0. The access was performed once or not at all. A write
+     - ``reg_ack`` and ``reg_rdata`` fall at once (Resets gives the delay) and
+       stay low until the core reset has ended. ``reg_ack`` then rises with
+       ``reg_rdata`` 0, also when it had risen before the reset and
+       ``reg_req`` is still high. The access was performed once or not at all. A write
        that the core had not yet taken may be performed once after the reset,
        on the registers as the reset left them (a ``MEM_DATA`` write then goes
        to ``MEM_ADDR`` 0).
@@ -334,7 +336,7 @@ is written. Reset values apply at ``rst_core_n``.
    * - 0x05
      - ``REVISION``
      - RO
-     - [7:4] major, [3:0] minor release: 0x21 in release 2.1 (no reset value;
+     - [7:4] major, [3:0] minor release: 0x22 in release 2.2 (no reset value;
        see Revision code)
    * - 0x08 .. 0x0B
      - ``GAIN``
@@ -403,8 +405,8 @@ Revision code
 ~~~~~~~~~~~~~
 
 From release 1.2, ``REVISION`` (0x05) gives the release as an 8-bit code,
-``[7:4]`` the major and ``[3:0]`` the minor number: 0x21 in release 2.1, 0x20
-in release 2.0 and 0x12 in release 1.2. Bits 31:8 read 0. The code is not a register and has no
+``[7:4]`` the major and ``[3:0]`` the minor number: 0x22 in release 2.2, 0x21
+in release 2.1, 0x20 in release 2.0 and 0x12 in release 1.2. Bits 31:8 read 0. The code is not a register and has no
 reset value of its own. No reset changes it, and writes to 0x05 are ignored
 like writes to an unlisted address. Releases 1.0 and 1.1 have no
 ``REVISION`` and read 0 at 0x05, as at every unlisted address. A read that a

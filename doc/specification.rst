@@ -336,10 +336,12 @@ front end synchronises before it raises ``reg_ack``.
   which serves capture first, then the LMS, then the register port.
 * The front end takes a new request only when the core is idle, so the held
   fields never change under a running access.
-* While its synchronised copy of ``rst_core_n`` is asserted the front end holds
-  ``reg_ack`` low. A request that a core reset cuts is acknowledged by the front
-  end itself after the reset ends, with read data 0. It was performed once or
-  not at all.
+* A core reset clears ``reg_ack`` and ``reg_rdata`` at once and holds them low
+  until the front end's synchronised copy of ``rst_core_n`` is released, so no
+  acknowledge and no word of the core leave during a core reset. A request
+  that the reset cuts, or whose acknowledge it clears, is acknowledged by the
+  front end itself after the reset ends, with read data 0. It was performed once
+  or not at all.
 * ``rst_reg_n`` clears the front end. The core completes an access it has
   started, then sees the request level low and goes idle. A new request is taken
   only after that, with its own fields.
@@ -348,9 +350,9 @@ Revision code
 ~~~~~~~~~~~~~
 
 From release 1.2 the core's read multiplexer returns an 8-bit release code at
-``REVISION`` (0x05), 0x12 in release 1.2, 0x20 in release 2.0 and 0x21 in
-release 2.1, where 1.0 and
-1.1 return 0 as for any unlisted address. The code is a constant, not a
+``REVISION`` (0x05), 0x12 in release 1.2, 0x20 in release 2.0, 0x21 in release
+2.1 and 0x22 in release 2.2, where 1.0 and 1.1 return 0 as for any unlisted
+address. The code is a constant, not a
 register: it adds no flop and no reset, and writes to 0x05 decode to nothing.
 In the RTL of release 1.2 it is the parameter ``REVISION_VALUE`` of
 ``register_port``.
@@ -373,8 +375,9 @@ metal by construction. ``tie_cell`` wraps one ``sky130_fd_sc_hd__conb_1`` with
 the outputs ``high`` and ``low``, and ``register_port`` holds eight of them,
 ``u_revision_bit0`` to ``u_revision_bit7``. Bit ``k`` of the code is the
 ``high`` output of its cell where the code has a 1 and the ``low`` output where
-it has a 0, so for 0x20 only ``u_revision_bit5`` gives ``high``, and for 0x21
+it has a 0, so for 0x20 only ``u_revision_bit5`` gives ``high``, for 0x21
 (release 2.1, a new layout of the same netlist) ``u_revision_bit0`` and
+``u_revision_bit5``, and for 0x22 (release 2.2) ``u_revision_bit1`` and
 ``u_revision_bit5``. A later metal-only release moves a bit's net from one
 output of its cell to the other.
 Synthesis and the layout must keep the cells ``u_regs.u_revision_bit*.u_cell``
@@ -577,8 +580,9 @@ synchroniser.
        LMS, output streams (``outN_valid`` low, pattern mode off, count 0),
        ancillary valid. Both FIFOs
        stop and restart as below, so the converter ports take no samples
-       while the core is in reset. The register front end holds ``reg_ack`` low
-       and acknowledges a cut request afterwards.
+       while the core is in reset. The register front end clears ``reg_ack``
+       and ``reg_rdata`` at once, holds them low through the reset and
+       acknowledges a cut request afterwards.
    * - ``rst_adcN_n``
      - Channel ``N``'s pin registers and write side stop. The read side sees the
        reset through a ``clk_core`` synchroniser, stops reading, and restarts
