@@ -612,8 +612,9 @@ endif
 SIGNOFF_OUT := $(ROOT)/build/signoff/$(if $(filter 2.2,$(RELEASE)),full,full-$(RELEASE))
 SIGNOFF_FLAGS ?=                        # --record renews runs/signoff.csv
 # The bench's reset runs with the delays of the sign-off extraction, at both
-# corners. Release 1.0's bench takes the reset sampling fix that 1.1 carries.
-SDF_SIGNOFF_TESTS := reset_core reset_adc0 reset_adc1 reset_reg
+# corners, from release 2.2 with the register handshake's core reset sweep.
+# Release 1.0's bench takes the reset sampling fix that 1.1 carries.
+SDF_SIGNOFF_TESTS := reset_core reset_adc0 reset_adc1 reset_reg $(if $(filter 2.2,$(RELEASE)),reset_ack)
 
 signoff:
 	$(if $(filter $(NEW_LAYOUTS),$(RELEASE)),$(MAKE) --no-print-directory -f $(ROOT)/Makefile $(ROOT)/build/$(DESIGN)/flow/results/final.def RELEASE=1.0)
@@ -771,8 +772,12 @@ $(V22_BUILD)/design.json: $(ECO_PATCHES) $(ECO2_PATCHES) $(V2_PATCHES) $(V21_PAT
 	$(PYTHON) $(ROOT)/scripts/eco_source.py --out $(V22_SOURCE) --design $@ $(ECO_PATCHES) $(ECO2_PATCHES) \
 		$(V2_PATCHES) $(V21_PATCHES) $(V22_PATCHES)
 
+# The probe bench's abort_access run sees a repeated LMS access. Its probe is bound to lms_engine, which the
+# mutant check's flat netlist lacks, so it runs here and not in the sign-off configuration's extra bench.
 v22-function: v22-source
 	cd $(V22_SOURCE) && $(PYTHON) model/test_model.py
+	cd $(V22_SOURCE) && $(PYTHON) scripts/bench.py --probes --config $(ROOT)/signoff/madang_dfe.toml --run +test=abort_access \
+		--work $(V22_BUILD)/checks/bench/probes
 	cd $(ROOT) && signoff run signoff/$(V22).toml --only lock,design,bench,coverage,mutants \
 		--out $(ROOT)/build/signoff/ci-v22-function
 

@@ -16,15 +16,19 @@ def main():
     parser.add_argument("--work", default="build/checks/bench/rtl", help="folder for the logs")
     parser.add_argument("--probes", action="store_true",
                         help="the probe bench of signoff/madang_dfe.toml in place of design.json's bench")
+    parser.add_argument("--config", default=str(ROOT / "signoff/madang_dfe.toml"),
+                        help="the sign-off configuration whose probe bench --probes takes")
+    parser.add_argument("--run", action="append", default=[],
+                        help="plusargs of a run to make in place of the bench's list, such as +test=NAME")
     parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args()
 
     design = json.loads((ROOT / "design.json").read_text())
     bench = design["bench"]
     if args.probes:
-        extra = tomllib.loads((ROOT / "signoff/madang_dfe.toml").read_text()).get("extra_bench", [])
+        extra = tomllib.loads(Path(args.config).read_text()).get("extra_bench", [])
         if len(extra) != 1:
-            print(f"signoff/madang_dfe.toml has {len(extra)} extra benches, expected the probe bench alone")
+            print(f"{args.config} has {len(extra)} extra benches, expected the probe bench alone")
             sys.exit(1)
         bench = extra[0]
 
@@ -40,7 +44,7 @@ def main():
     sources += [ROOT / path for path in bench["files"]]
 
     # RUNS
-    runs = bench["plusargs"]
+    runs = args.run or bench["plusargs"]
     if args.test:
         chosen = [run for run in runs if any(f"+test={test}" in run.split() for test in args.test)]
         if len(chosen) != len(args.test):
