@@ -139,6 +139,7 @@ set strobe_depth [expr {[info exists ::env(STROBE_REGION_DEPTH)] ? $::env(STROBE
 # ends of their pins' span; at 20 um one of them stood 50.1 um from the pins
 # in a layout of release 2.0, against 50 (runs/r38).
 set adc_slack [expr {[info exists ::env(ADC_REGION_SLACK)] ? $::env(ADC_REGION_SLACK) : 20}]
+set adc_depth [expr {[info exists ::env(ADC_REGION_DEPTH)] ? $::env(ADC_REGION_DEPTH) : 30}]
 target_region strobes {^u_clkctl\.(rx_window|cal_pulse)\$} \
   [inward_box [port_box {^radar_}] $strobe_depth 40]
 target_region anc_stage1 {^u_anc\.stage_(data|valid)} \
@@ -147,7 +148,7 @@ target_region anc_stage2 {^u_anc\.out_(data|valid)} \
   [inward_box [port_box {^anc_out_}] 60 20]
 foreach channel {0 1} {
   target_region adc${channel}_pins "^u_ch$channel\\.u_receiver\\.pin_(data|core)" \
-    [inward_box [port_box "^adc${channel}_(data|core)"] 30 $adc_slack]
+    [inward_box [port_box "^adc${channel}_(data|core)"] $adc_depth $adc_slack]
   target_region out${channel}_registers "^u_ch$channel\\.u_stream\\.out_(data|valid)" \
     [inward_box [port_box "^out${channel}_(data|valid)"] 60 20]
 }

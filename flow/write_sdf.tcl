@@ -24,13 +24,14 @@ write_sdf -no_timestamp -digits 4 $::env(SDF_OUTPUT)
 
 # BENCH TIMING
 # The bench drives core inputs after the mean clk_core arrival and judges the
-# valid outputs in a core reset only once the reset can have reached them.
+# outputs that a core reset clears (from release 2.2 also reg_ack and
+# reg_rdata) only once the reset can have reached them.
 # The reset's arrival keeps the constraints' late derate, which covers the
 # SDF's own delays.
 set reset_delay 0.0
 foreach path_end [find_timing_paths -from [get_ports rst_core_n] \
-    -to [get_ports {anc_out_valid out0_valid out1_valid}] -path_delay max \
-    -group_path_count 3 -endpoint_path_count 1] {
+    -to [get_ports {anc_out_valid out0_valid out1_valid reg_ack reg_rdata*}] -path_delay max \
+    -group_path_count 40 -endpoint_path_count 1] {
   set arrival [sta::time_sta_ui [$path_end data_arrival_time]]
   puts "core reset to [get_full_name [$path_end pin]]: [format %.3f $arrival] ns"
   set reset_delay [expr {max($reset_delay, $arrival)}]
