@@ -608,3 +608,54 @@ of random traffic with five core resets: 59,849 pushes and as many gated
 edges, no entry changed without a push, and every word came out in order.
 The load gate check (``tests/load_gates``) judges the same gate on the
 bench's runs.
+
+Release 2.2
+-----------
+
+Release 2.2 repairs two defects that RTL simulation of release 2.1 showed,
+with ``TAPS`` 4 and 8. Both break a rule that the specification already
+gave, so the fix is in the RTL and the bench gained a run for each that fails
+on 2.1's RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 8 28 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D2.2-1
+     - ``rst_core_n`` falls less than two ``clk_reg`` periods before the
+       front end's synchronised done level reads high. The front end still
+       sees the core as running, raises ``reg_ack`` during the reset and
+       copies ``core_rdata`` while the reset clears it asynchronously (18 of
+       68 cut reads in a sweep). In the acknowledge phase ``reg_ack`` also
+       stayed high for two edges into the reset.
+     - high
+     - A second hold pair on ``clk_reg``, cleared by the core reset and
+       released together with ``core_ready``, clears ``reg_ack`` and
+       ``reg_rdata`` at once (``u_core_seen_hold`` in ``reg_frontend``).
+       Test mode takes the reset pin instead, since the pair shifts scan
+       data.
+     - bench ``reset_ack`` (also with delays at both corners), the
+       handshake check from the fall in every run, ``revision``; assertion
+       ``ack_low_until_core_seen``
+   * - D2.2-2
+     - An abort in the cycle in which a bank returns done for an LMS load or
+       write-back replaces the state machine's case, so the request stays
+       raised and port 0 serves it twice, and a write-back word dropped in
+       that cycle or in the drain leaves ``LMS_COLLISION`` clear while the
+       active set's mark is cleared.
+     - high
+     - The done of a bank access lowers the request and flags a dropped
+       write in every state, ahead of the abort and the case.
+     - bench ``abort_access`` (with the probe bench's count of accesses per
+       request, ``make v22-function``) and ``abort_collision``; assertions
+       ``request_ends_at_done``, ``dropped_write_flagged``
+
+The LMS's sample reads of the capture buffers and the replica are granted in
+the cycle in which they are asked for, so an abort that drops an ungranted
+read withdraws nothing that an owner holds. A granted one is still waited for
+in the drain.
