@@ -101,9 +101,11 @@ without a clock edge, through the synchroniser's asynchronous clear, the
 reset's buffer tree and the clear of the register that drives the output, and
 each of them falls. ``scan_out`` follows the last register of its chain, which
 the reset clears too. The table gives the delay from the fall of the pin in
-functional use, timed on the sign-off extraction of release 2.1 with the
-constraints' 5% derates, input driver and output load (run r44); release
-1.1's, 1.2's and 2.0's figures are in runs r24, r28 and r38. From release 2.0 each output
+functional use, timed on the sign-off extraction of release 2.2 with the
+constraints' 5% derates, input driver and output load (run r47); release
+1.1's, 1.2's, 2.0's and 2.1's figures are in runs r24, r28, r38 and r44. From
+release 2.2 ``rst_core_n`` also clears ``reg_ack`` and ``reg_rdata``, and with
+them the end of chain 8 (``scan_out[8]``). From release 2.0 each output
 that a reset clears falls within a period of its clock at ss_100C_1v60, where
 ``rst_core_n`` had reached ``out0_valid`` after 11.388 ns in 1.2. An output
 keeps its value from before the reset at least until the minimum at
@@ -120,49 +122,59 @@ an asynchronous path from a reset pin.
      - max at ff_n40C_1v95 (ns)
    * - ``rst_core_n``
      - ``out0_valid``
-     - 5.779
-     - 1.780
-     - 1.972
+     - 6.989
+     - 2.157
+     - 2.389
    * - ``rst_core_n``
      - ``out1_valid``
-     - 5.905
-     - 1.822
-     - 2.018
+     - 6.904
+     - 2.142
+     - 2.371
    * - ``rst_core_n``
      - ``anc_out_valid``
-     - 4.914
-     - 1.490
-     - 1.651
+     - 6.269
+     - 1.930
+     - 2.137
    * - ``rst_core_n``
-     - ``scan_out[5:0]``
-     - 12.165
-     - 2.808
-     - 4.174
+     - ``reg_ack``
+     - 5.884
+     - 1.743
+     - 1.939
+   * - ``rst_core_n``
+     - ``reg_rdata[31:0]``
+     - 6.063
+     - 1.624
+     - 2.008
+   * - ``rst_core_n``
+     - ``scan_out[8,5,4,3,2,1,0]``
+     - 12.754
+     - 2.310
+     - 4.391
    * - ``rst_adc0_n``
      - ``scan_out[6]``
-     - 6.680
-     - 1.988
-     - 2.201
+     - 6.570
+     - 1.980
+     - 2.192
    * - ``rst_adc1_n``
      - ``scan_out[7]``
-     - 4.285
-     - 1.326
-     - 1.468
+     - 6.844
+     - 2.061
+     - 2.281
    * - ``rst_reg_n``
      - ``reg_ack``
-     - 4.989
-     - 1.451
-     - 1.607
+     - 4.622
+     - 1.375
+     - 1.530
    * - ``rst_reg_n``
      - ``reg_rdata[31:0]``
-     - 5.823
-     - 1.461
-     - 1.895
+     - 4.801
+     - 1.256
+     - 1.599
    * - ``rst_reg_n``
      - ``scan_out[8]``
-     - 4.292
-     - 1.339
-     - 1.481
+     - 6.433
+     - 1.943
+     - 2.157
 
 Converter input
 ~~~~~~~~~~~~~~~
