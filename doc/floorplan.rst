@@ -377,6 +377,38 @@ Five stages of the latest sinks run over their budgets by 0.006 to 0.044 ns
 copy's buffer), and the ungated root, which the balance delays by 0.286 ns,
 by 0.209 ns; every sum stays under 3.055 ns.
 
+Release 2.2: the same tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.2 changes the RTL in two places (two flops more in the register
+front end) and keeps 2.1's outline, macros, pins, grid and tree settings
+(``flow/config_v2_2.mk`` takes ``config_v2_1.mk``). One setting is new. The
+converter data pins leave a 30.6 um gap for each channel's clock and reset
+pins, so a pin register in that gap stands up to 15.3 um along the edge from
+the nearest data pin, and a 30 um deep region lets its centre reach 36 um
+into the die, past the 50 um rule. The regions are 25 um deep in 2.2
+(``ADC_REGION_DEPTH``), for a worst case of 46.6 um. The tree meets the plan
+as in 2.1 (run r47):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure at ss_100C_1v60
+     - 2.1 (r44)
+     - 2.2 (r47)
+   * - gates and copies
+     - 1.330 to 1.494 ns
+     - 1.345 to 1.498 ns
+   * - insertion, skew
+     - 3.055, 0.386 ns
+     - 3.006, 0.375 ns
+
+Five stages run over their budgets, each by less than 0.05 ns: the two
+stream gates' clock pins (1.498 and 1.472 ns against 1.45), the buffer of a
+local copy in each channel (0.345 and 0.329 ns against 0.30) and one local
+copy of ch0's second half (0.371 ns against 0.35). No branch ends past
+3.006 ns.
+
 Fast corner
 ~~~~~~~~~~~
 

@@ -1184,3 +1184,170 @@ bit 0 now takes its cell's ``HI`` output. From the release layout (r44):
 
 The gate names are synthesis's and change with each new layout, so a later
 metal-only release must take them from its base layout's netlist.
+
+Release 2.2
+-----------
+
+Release 2.2 is a new layout of release 2.1's sources with two RTL repairs and
+``REVISION`` at 0x22, built from a copy of the sources with the patches of
+1.1, 1.2, 2.0, 2.1 and ``eco/2.2/``, with 2.1's tree settings
+(:doc:`floorplan`, Release 2.2). It drops into the chip's top in place of
+2.1.
+
+What changed for the chip
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline, the macros' places, the ports, the pins and the pin order are
+those of 1.x (sign-off's frozen check against release 1.0's routed DEF), and
+so are the supply pins and the met5 crossings. The register map changes only
+in the code that ``REVISION`` reads. Two behaviours change at the pins:
+
+* ``rst_core_n`` now clears ``reg_ack`` and ``reg_rdata`` at once, so both
+  have an asynchronous path from that pin (:doc:`interface`, Resets), and the
+  end of chain 8 (``scan_out[8]``) with them. They stay low until the front
+  end has seen the reset end. Logic that samples them on ``clk_reg`` during a
+  core reset must ignore the first edge after the fall, as for the other
+  outputs.
+* A read whose ``reg_ack`` the block raised less than one ``clk_reg`` period
+  before a core reset, before the host's edge took it, is now cut: the
+  acknowledge falls at the reset and rises again after it with 0. In 2.1 the
+  host could take an acknowledge that rose during the reset.
+* An abort of the LMS in the done cycle of a bank access no longer repeats the
+  access, and a write-back word that the abort lets through into the active
+  set sets ``LMS_COLLISION``.
+
+``test_mode`` now also reaches the register front end, where it takes the
+core reset pin in place of the front end's copy of it.
+
+Clock latency
+~~~~~~~~~~~~~
+
+From the own clock report and the bench's timing facts on the sign-off
+extraction of the release run r47:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ss_100C_1v60
+     - ff_n40C_1v95
+   * - every flop and SRAM clock pin, 2.2
+     - 2.632 to 3.006 ns
+     - 0.959 to 1.129 ns
+   * - the same, 2.1
+     - 2.669 to 3.055 ns
+     - 0.976 to 1.159 ns
+   * - mean clock arrival at the registers, 2.2
+     - 2.862 ns
+     - 1.061 ns
+
+Figures that moved
+~~~~~~~~~~~~~~~~~~
+
+From the release run r47 (``runs/r47_release.rst``) and ``make handoff
+integration`` on its layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 2.1
+     - 2.2
+   * - block setup at ss, hold at ff (sign-off)
+     - +0.260, +0.149 ns
+     - +0.711, +0.128 ns
+   * - top setup and hold, func (ss, ff)
+     - +1.564, +0.152 ns
+     - +1.375, +0.158 ns
+   * - top setup, shift (ss)
+     - +4.571 ns (``scan_en``)
+     - +7.460 ns (``scan_en``)
+   * - ``out0_ready`` and ``out1_ready`` setup at ss
+     - +2.977, +3.125 ns
+     - +2.632, +3.279 ns
+   * - ``clk_core`` insertion and skew at ss
+     - 3.055, 0.386 ns
+     - 3.006, 0.375 ns
+   * - ``rst_core_n`` to ``out0_valid``, ``out1_valid``, ``anc_out_valid``
+       at ss
+     - 5.779, 5.905, 4.914 ns
+     - 6.989, 6.904, 6.269 ns
+   * - ``rst_core_n`` to ``reg_ack``, ``reg_rdata`` at ss
+     - no path
+     - 5.884, 6.063 ns
+   * - power at tt_025C_1v80 on the workload
+     - 140.70 mW
+     - 140.49 mW
+
+Every path passes at both corners of both modes, and 13 views were written
+and read back. The worst functional path at the top is ``scan_out`` at half
+its period, and the worst shift path ``scan_en`` into the block's
+``clk_core`` flops, 2.9 ns better than in 2.1.
+
+Revision code
+~~~~~~~~~~~~~
+
+The eight tie cells are those of 2.1, placed again by the new layout, and
+bit 0 has moved back to its cell's ``LO`` output and bit 1 to ``HI``. From
+the release layout (r47):
+
+.. list-table::
+   :header-rows: 1
+
+   * - bit
+     - tie cell
+     - place (um)
+     - output used
+     - gate input it drives
+     - 0x22
+   * - 0
+     - ``u_regs.u_revision_bit0.u_cell``
+     - 1475.22, 930.24
+     - ``LO``
+     - ``_34232_/A2``
+     - 0
+   * - 1
+     - ``u_regs.u_revision_bit1.u_cell``
+     - 1459.58, 916.64
+     - ``HI``
+     - ``_34409_/A1``
+     - 1
+   * - 2
+     - ``u_regs.u_revision_bit2.u_cell``
+     - 1483.04, 924.80
+     - ``LO``
+     - ``_34273_/A2``
+     - 0
+   * - 3
+     - ``u_regs.u_revision_bit3.u_cell``
+     - 1464.64, 913.92
+     - ``LO``
+     - ``_34623_/A1``
+     - 0
+   * - 4
+     - ``u_regs.u_revision_bit4.u_cell``
+     - 1463.72, 916.64
+     - ``LO``
+     - ``_34653_/A1``
+     - 0
+   * - 5
+     - ``u_regs.u_revision_bit5.u_cell``
+     - 1463.26, 924.80
+     - ``HI``
+     - ``_34694_/A2``
+     - 1
+   * - 6
+     - ``u_regs.u_revision_bit6.u_cell``
+     - 1469.70, 927.52
+     - ``LO``
+     - ``_34773_/A2``
+     - 0
+   * - 7
+     - ``u_regs.u_revision_bit7.u_cell``
+     - 1483.50, 927.52
+     - ``LO``
+     - ``_34813_/A2``
+     - 0
+
+The gate names are synthesis's and change with each new layout, so a later
+metal-only release must take them from its base layout's netlist.
