@@ -743,3 +743,23 @@ record beside each row gives the paths, the diagnosis and what followed.
      - 0 (sign-off drc)
      - as r38: the record check found all 17 figures equal; routed DEFs of 2.0 and 1.0 equal to r38's
      - ``r45_release_20_again.rst``
+   * - r46
+     - work tree of ``f904d9d`` with the RTL repair of ``0fc397d``, release 2.2 trial: ``make gds``, then ``make signoff``
+     - placement check failed once (converter pin register 50.8 um from its pins); then whole sign-off of ``madang_dfe_v2_2`` with 2.1's bench
+     - +0.711 (sign-off)
+     - 0.000
+     - +0.128 (sign-off)
+     - none short
+     - 0 (sign-off drc)
+     - 37,823 synthesized; 140.49 mW; insertion 3.006 ns, skew 0.375 ns at ss; FAIL on 2.1's ``revision`` check and the tool rows
+     - ``r46_v22_trial.rst``
+   * - r47
+     - ``2538c79``, release 2.2: ``make signoff`` on a clean clone (81 min 56 s), then ``make handoff integration`` in r46's work tree at ``17a373c``
+     - whole sign-off of ``madang_dfe_v2_2`` (OPEN on the four ``tool:`` rows and the power goal), own checks, integration
+     - +0.711 (sign-off)
+     - 0.000
+     - +0.128 (sign-off)
+     - none short
+     - 0 (sign-off drc)
+     - 37,823 synthesized; 140.49 mW; insertion 3.006 ns, skew 0.375 ns at ss, gates 1.345 to 1.498 ns; routed DEF equal to r46's
+     - ``r47_release.rst``

@@ -1,5 +1,5 @@
 r46: release 2.2, trial layout and sign-off
-==========================================
+===========================================
 
 The first layout of release 2.2, on a work tree of ``f904d9d`` with the RTL
 repair (``eco/2.2/10_rtl_repairs.patch``, committed as ``0fc397d``) but still

@@ -74,3 +74,18 @@ madang_dfe_v2_1,setup_slack_ns,0.259942
 madang_dfe_v2_1,synth_cells,37676
 madang_dfe_v2_1,timed_endpoints,33310
 madang_dfe_v2_1,wire_length_um,2.7498e+06
+madang_dfe_v2_2,bench_cycles_per_sample,4.5
+madang_dfe_v2_2,bench_equalizer_cycles,4
+madang_dfe_v2_2,cell_area_um2,504722
+madang_dfe_v2_2,core_area_um2,4.5604e+06
+madang_dfe_v2_2,die_area_um2,4.65735e+06
+madang_dfe_v2_2,excepted_endpoints,526
+madang_dfe_v2_2,exceptions,28
+madang_dfe_v2_2,hold_slack_ns,0.127903
+madang_dfe_v2_2,max_delays_ns,11.111
+madang_dfe_v2_2,period_ns,11.111
+madang_dfe_v2_2,power_mw,140.493
+madang_dfe_v2_2,setup_slack_ns,0.71141
+madang_dfe_v2_2,synth_cells,37823
+madang_dfe_v2_2,timed_endpoints,33321
+madang_dfe_v2_2,wire_length_um,2.6738e+06
